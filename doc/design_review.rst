@@ -1,0 +1,186 @@
+Design review
+=============
+
+Each finding is a case that failed against the plan, with the fix that the
+specification now carries and the test or run that covers it. Bench runs are
+those of the top-level testbench.
+
+.. list-table:: Findings on the plan
+   :header-rows: 1
+   :widths: 7 37 9 29 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-1
+     - Both estimate passes arrive back to back at full rate while the grid
+       comes at half rate, and the second pass reaches pilot word 217 while
+       the grid is held at beat 207, which stops both buses for good.
+     - high
+     - A port-B pass starts only after every partition has written the
+       symbol's last grid beat. Only data-free beats wait during a port-B
+       pass.
+     - ``dr1_est_leads``
+   * - DR-2
+     - A fixed sign change leaves the muted CRS port's pilot in every LTE
+       residual (about 20 dB too much noise at 20 dB SNR), gives +r for both
+       ports of NR port 1001 at k' = 0, and cannot tell pilots from data
+       elements in the second pass.
+     - high
+     - The sequence generator gives every element a weight per port (+1, -1
+       or 0) and an accumulate flag from the context's pilot pattern.
+     - ``dr2_pilots``
+   * - DR-3
+     - With one register set, an NR 273-RB slot and an interleaved LTE
+       100-RB carrier accumulate into each other's bundle words, or a
+       setting changes under a running drain.
+     - high
+     - Four carrier contexts with pending and active copies, a context number
+       in every index, a drain copy, and a store and reorder region per
+       context.
+     - ``dr3_contexts``
+   * - DR-4
+     - The synchronized rst_n acts three edges late while ``grid_ready``,
+       ``axi_rvalid`` and ``axi_bvalid`` are still high, and logic that is
+       being reset takes beats.
+     - high
+     - Every valid and ready output is ANDed with the inverse of a
+       synchronized reset that asserts at once. Clock gates are open in
+       reset, and ``axi_bvalid`` and ``axi_rvalid`` stay low for the whole
+       of aresetn.
+     - ``dr4_resets``
+   * - DR-5
+     - A one-cycle clk pulse on an edge without an aclk edge is lost, and an
+       aclk strobe is seen twice by clk, while static timing passes both.
+     - medium
+     - Every signal between the domains is a level or an event. Events cross
+       from clk to aclk as toggles and are held until taken.
+     - ``dr5_events``
+   * - DR-6
+     - With 4-RB bundles at 273 RB, smoothing sums of different N gives the
+       1-RB last bundle 3 dB too much and its neighbour 0.9 dB too little.
+     - medium
+     - Bias correction turns each bundle into its corrected mean S/(N - D),
+       or S/N for data-free elements, before smoothing.
+     - ``dr6_edges``
+   * - DR-7
+     - The throughput goal of 416 cycles excludes L = 1, which the
+       requirements accept.
+     - medium
+     - The goal stands at L = 2 and becomes 830 cycles if the first
+       synthesis sets L = 1.
+     - the first synthesis record in runs/
+   * - DR-8
+     - A bundle of 12 pilots and 12 data-free elements with D = 4 is scaled
+       by 24/20 where the requirements give 12/8.
+     - low
+     - A context accumulates either residuals or data-free elements, so N is
+       the pilot count of a residual bundle.
+     - ``dr8_sources``
+   * - DR-9
+     - The macros block M1 to M4, and with the bundle store at the pin edge
+       the partition's north side needs about 186 um of 185.
+     - medium
+     - The buffers stand as rows along the two sides perpendicular to the
+       pin edge, set back by a pin band, and the bundle store at the far end
+       of the middle band. The outline is sized from the channels.
+     - the trial floorplan and placement run
+   * - DR-10
+     - The kit's SRAM views charge 3.6 mW of clock energy and the
+       specification adds 3 mW, so the die's SRAMs count 406 mW instead of
+       188 mW.
+     - medium
+     - Power and IR runs read view copies without internal power, made at
+       build time, and add the specification's figures alone.
+     - the first power and IR run (not yet run)
+   * - DR-11
+     - A partition IR run fed over its whole M5 straps hides a 25 mV drop
+       between the top's landings, and a top run fed over all of M9 shows
+       under 1%.
+     - medium
+     - The partition's run is fed at the landings of the top's M8 straps, at
+       most 20 um apart, and the top's run at bumps at most 50 um apart per
+       rail.
+     - the first power and IR run (not yet run)
+   * - DR-12
+     - clk and aclk are not declared related, and every register access
+       shows as an unlisted crossing.
+     - low
+     - The top's sign-off limits declare the two clocks related.
+     - the first crossings run at the top (not yet run)
+   * - DR-13
+     - The cell limits are twice the estimates, and sign-off's size limit
+       would not force L = 1 at 150,000 cells.
+     - medium
+     - None. The limit is a ceiling at twice each estimate, because
+       synthesis settings alone move the count by half. L is set from the
+       first synthesis count against the 66,000 and 30,000 estimates and the
+       flow's capacity of about 110,000 cells per level, and the record
+       states the decision.
+     - the first synthesis record in runs/
+
+The memory depths (414 of 512 buffer words, 35 of 64 store words, 137 of 256
+reorder words), the four-register latency to P2 and P3 with every hop under
+220 um, the pin capacity of the south edge and the partition edge, the SRAM
+read paths and the modes and clocks of the sign-off limits were recomputed
+without a finding.
+
+.. list-table:: Cases from the second review
+   :header-rows: 1
+   :widths: 7 37 9 29 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-14
+     - Contexts A and B end a slot together, B drains first and
+       ``cov_ready`` stays low, and A's next slot starts and overwrites A's
+       undrained bundle 0 with a new partial sum.
+     - high
+     - A context's slot-first beat is held from its last pass until every
+       partition has read out its bundles.
+     - ``backpressure``
+   * - DR-15
+     - The grid carries symbols of A then B, the estimates B then A, and each
+       bus waits for the other for ever.
+     - high
+     - Both buses must carry symbols in one order. Beats that break it are
+       discarded with an ORDER error, and the last port-B beat frees both
+       buffer trackers.
+     - ``order_commit``
+   * - DR-16
+     - At 273 RB with 2-RB bundles the 1-RB last bundle (N = 6, D = 3)
+       reports 1.5 times the noise, and with 4-RB bundles and D = 6 it is
+       unusable although it has pilots.
+     - medium
+     - Each context has D_last for the carrier's short last bundle, used in
+       the correction and in the usability check.
+     - ``dr6_edges``
+   * - DR-17
+     - A data-free bundle filled in one slot and empty in the next sends the
+       old mean as usable, and after power-up an arbitrary one.
+     - high
+     - Every store word has a valid bit, cleared at the context's slot-first
+       beat and set by a write. A clear word reads as N = 0 and is unusable.
+     - ``dr8_sources``
+   * - DR-18
+     - A slot starts between the writes of a multi-register change and runs
+       with the new size and the old ranges, and aresetn alone lets the next
+       slot activate an all-zero context.
+     - high
+     - A COMMIT bit per context gates the activation. A CFG write or aresetn
+       clears it.
+     - ``order_commit``
+   * - DR-19
+     - With an odd number of events, a reset of one domain alone leaves a
+       toggle and its copy different and creates an event that was never
+       sent.
+     - medium
+     - While either domain is in reset, and for two clk cycles after the
+       sender leaves it, the receiver loads its copy without an event. No
+       event crosses from aclk to clk.
+     - ``dr5_events``, ``dr4_resets``
