@@ -1,0 +1,34 @@
+module nce_station #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             reset_n,
+  input  logic             scan_en,
+  input  logic             in_valid,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             out_valid,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic data_clk;
+
+  nce_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (in_valid || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge data_clk) begin
+    out_data <= in_data;
+  end
+
+endmodule
