@@ -1,0 +1,109 @@
+include tools/tools.mk
+
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+NLDM := $(PLATFORM)/lib/NLDM
+json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(1) $(2))
+
+# sources
+PART_FILES ?= $(call json_files,designs/nce_part.json,files)
+TOP_FILES ?= $(if $(wildcard designs/nce_top.json),$(call json_files,designs/nce_top.json,files),$(wildcard rtl/*.sv))
+
+# levels
+part_DESIGN := nce_part
+part_MEMORIES := fakeram_256x64 fakeram7_64x256
+part_BLOCKS :=
+part_TOP_LAYER := M5
+part_DENSITY := 0.65
+part_IMAGE := 0.2
+part_FILES = $(PART_FILES)
+top_DESIGN := nce_top
+top_MEMORIES := fakeram_256x128
+top_BLOCKS := nce_part
+top_TOP_LAYER := M7
+top_DENSITY := 0.60
+top_IMAGE := 0.25
+top_FILES = $(TOP_FILES)
+
+level_env = DESIGN=$($(1)_DESIGN) BUILD=build/$(1) MEMORIES="$($(1)_MEMORIES)" BLOCKS="$($(1)_BLOCKS)" \
+  TOP_LAYER=$($(1)_TOP_LAYER) PLACE_DENSITY=$($(1)_DENSITY) IMAGE_RESOLUTION=$($(1)_IMAGE) \
+  PILOT_MACROS="*u_pilot_buffer*" ESTIMATE_MACROS="*u_estimate_buffer*" STORE_MACROS="*u_accum*"
+
+STAGES := floorplan macros pins grid scan global_place detail_place
+
+.PHONY: all part top clean-part clean-top FORCE
+all: part top
+part: build/part/placed.summary.txt build/part/detail_place.png build/part/nce_part.lef
+top: build/top/placed.summary.txt build/top/detail_place.png
+
+# a signature changes only when the content of its inputs does, so that a touched file rebuilds nothing
+build/%.sig: FORCE
+	@mkdir -p $(@D)
+	@cat $(SIG_$*) | sha256sum > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+
+SIG_part/synth = $(part_FILES) tools/synth.tcl constraints/nce_part.func.sdc
+SIG_top/synth = $(top_FILES) tools/synth.tcl constraints/nce_top.func.sdc
+
+# synthesis
+build/part/synth.v: build/part/synth.sig
+	$(call synthesize,nce_part,constraints/nce_part.func.sdc,build/part,$(part_FILES),$(NLDM)/fakeram_256x64.lib $(NLDM)/fakeram7_64x256.lib)
+
+build/top/synth.v: build/top/synth.sig build/part/nce_part.ss.lib
+	$(call synthesize,nce_top,constraints/nce_top.func.sdc,build/top,$(top_FILES),$(NLDM)/fakeram_256x128.lib build/part/nce_part.ss.lib,nce_part)
+
+# layout stages, each reading the database of the one before
+define stage_rules
+SIG_$(1)/floorplan = flow/$(1)_floorplan.tcl flow/views.tcl constraints/$($(1)_DESIGN).func.sdc
+SIG_$(1)/macros = flow/$(1)_macros.tcl
+SIG_$(1)/pins = flow/pins.tcl flow/pins.py
+SIG_$(1)/grid = flow/$(1)_grid.tcl
+SIG_$(1)/scan = flow/scan.tcl
+SIG_$(1)/global_place = flow/global_place.tcl flow/stitch.tcl flow/views.tcl constraints/$($(1)_DESIGN).func.sdc
+SIG_$(1)/detail_place = flow/detail_place.tcl flow/views.tcl constraints/$($(1)_DESIGN).func.sdc
+SIG_$(1)/report = flow/report.tcl flow/views.tcl constraints/$($(1)_DESIGN).func.sdc
+
+build/$(1)/floorplan.odb: build/$(1)/synth.v build/$(1)/floorplan.sig
+	$(call level_env,$(1)) $(call layout,flow/$(1)_floorplan.tcl,build/$(1)/floorplan.log)
+build/$(1)/macros.odb: build/$(1)/floorplan.odb build/$(1)/macros.sig
+	$(call level_env,$(1)) $(call layout,flow/$(1)_macros.tcl,build/$(1)/macros.log)
+build/$(1)/pins.odb: build/$(1)/macros.odb build/$(1)/pins.sig
+	$(call level_env,$(1)) $(call layout,flow/pins.tcl,build/$(1)/pins.log)
+build/$(1)/grid.odb: build/$(1)/pins.odb build/$(1)/grid.sig
+	$(call level_env,$(1)) $(call layout,flow/$(1)_grid.tcl,build/$(1)/grid.log)
+build/$(1)/scan.odb: build/$(1)/grid.odb build/$(1)/scan.sig
+	$(call level_env,$(1)) $(call layout,flow/scan.tcl,build/$(1)/scan.log)
+build/$(1)/global_place.odb: build/$(1)/scan.odb build/$(1)/global_place.sig
+	$(call level_env,$(1)) $(call layout,flow/global_place.tcl,build/$(1)/global_place.log)
+build/$(1)/detail_place.odb build/$(1)/detail_place.def &: build/$(1)/global_place.odb build/$(1)/detail_place.sig
+	$(call level_env,$(1)) $(call layout,flow/detail_place.tcl,build/$(1)/detail_place.log)
+build/$(1)/placed.summary.txt: build/$(1)/detail_place.odb build/$(1)/report.sig
+	$(call level_env,$(1)) $(call layout,flow/report.tcl,build/$(1)/report.log)
+build/$(1)/detail_place.png: build/$(1)/detail_place.def flow/image.tcl
+	$(call level_env,$(1)) QT_QPA_PLATFORM=offscreen openroad -exit flow/image.tcl > build/$(1)/image.log 2>&1
+
+synth-$(1): build/$(1)/synth.v
+floorplan-$(1): build/$(1)/floorplan.odb
+macros-$(1): build/$(1)/macros.odb
+pins-$(1): build/$(1)/pins.odb
+grid-$(1): build/$(1)/grid.odb
+scan-$(1): build/$(1)/scan.odb
+global-place-$(1): build/$(1)/global_place.odb
+place-$(1): build/$(1)/detail_place.odb
+report-$(1): build/$(1)/placed.summary.txt
+image-$(1): build/$(1)/detail_place.png
+early-$(1): build/$(1)/detail_place.def
+	signoff run signoff/$($(1)_DESIGN).toml --early build/$(1)/detail_place.def --out build/signoff/$($(1)_DESIGN).early
+clean-$(1):
+	rm -f $(foreach s,$(STAGES),build/$(1)/$(s).odb) build/$(1)/synth.v build/$(1)/*.sig
+.PHONY: synth-$(1) floorplan-$(1) macros-$(1) pins-$(1) grid-$(1) scan-$(1) global-place-$(1) place-$(1) report-$(1) image-$(1) early-$(1)
+endef
+$(foreach level,part top,$(eval $(call stage_rules,$(level))))
+
+# abstract of the placed partition for the top, one corner a session
+SIG_part/abstract = flow/abstract.tcl flow/views.tcl constraints/nce_part.func.sdc
+build/part/nce_part.lef: build/part/detail_place.odb build/part/abstract.sig
+	$(call level_env,part) CORNER=SS $(call layout,flow/abstract.tcl,build/part/abstract.ss.log)
+build/part/nce_part.%.lib: build/part/nce_part.lef
+	$(call level_env,part) CORNER=$(shell echo $* | tr a-z A-Z) $(call layout,flow/abstract.tcl,build/part/abstract.$*.log)
+abstract-part: build/part/nce_part.lef build/part/nce_part.ss.lib build/part/nce_part.tt.lib build/part/nce_part.ff.lib
+.PHONY: abstract-part

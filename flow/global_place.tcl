@@ -1,0 +1,17 @@
+set_thread_count 8
+set read_physical 0
+source flow/views.tcl
+read_db $::env(BUILD)/scan.odb
+read_sdc constraints/$::env(DESIGN).func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal M1-$::env(TOP_LAYER)
+
+# a first placement to order the scan chains by
+global_placement -density $::env(PLACE_DENSITY)
+source flow/stitch.tcl
+
+# a buffer on every port, so that the register behind it sees one load
+buffer_ports
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+write_db $::env(BUILD)/global_place.odb

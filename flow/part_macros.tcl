@@ -1,0 +1,65 @@
+set_thread_count 8
+read_db $::env(BUILD)/floorplan.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+
+proc macros {master pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+# pilot buffer along the south side and estimate buffer along the north side
+# each pair stands back to back, so that pins face the pin band or a channel shared with the next pair; the
+# two banks of one column face each other across a channel, which keeps the read select local
+set pin_band 12.0
+set channel 12.0
+set buffer_width 16.72
+set buffer_height 42.0
+set pilot [macros fakeram_256x64 $::env(PILOT_MACROS)]
+set estimate [macros fakeram_256x64 $::env(ESTIMATE_MACROS)]
+if {[llength $pilot] != 6 || [llength $estimate] != 6} {
+  error "expected six macros in each buffer, found [llength $pilot] and [llength $estimate]"
+}
+set slots {2 0 3 1 4 5}
+foreach {row y} [list $pilot $core_y0 $estimate [expr {$core_y1 - $buffer_height}]] {
+  for {set index 0} {$index < 6} {incr index} {
+    set name [lindex $row [lindex $slots $index]]
+    set pair [expr {$index / 2}]
+    set side [expr {$index % 2}]
+    set x [expr {$core_x0 + $pin_band + $pair * (2 * $buffer_width + $channel) + $side * $buffer_width}]
+    place_macro -macro_name $name -location [list $x $y] -orientation [expr {$side ? "MY" : "R0"}]
+  }
+}
+
+# bundle store at the far end of the middle band, pins toward the lanes
+set store_width 33.25
+set store_height 46.8
+set store [macros fakeram7_64x256 $::env(STORE_MACROS)]
+set middle [expr {($core_y0 + $core_y1) / 2}]
+set x [expr {$core_x1 - $store_width}]
+place_macro -macro_name [lindex $store 0] -location [list $x [expr {$middle - $store_height}]] -orientation R0
+place_macro -macro_name [lindex $store 1] -location [list $x $middle] -orientation R0
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# taps
+# rows stop 0.54 um short of each macro, so that the well taps stay clear of the macro edges
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 0.54 -halo_width_y 0.54
+
+write_db $::env(BUILD)/macros.odb

@@ -1,0 +1,47 @@
+include = "signoff/nce_part.limits.toml"
+design = "designs/nce_part.json"
+
+[files]
+synth = "build/part/synth.v"
+def = "build/part/final.def"
+gds = "build/part/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nce_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nce_part.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched by location after the first placement"
+
+# every partition port is registered on both sides of the boundary, so each side takes 60% of the period
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
