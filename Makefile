@@ -58,7 +58,7 @@ SIG_$(1)/macros = flow/$(1)_macros.tcl
 SIG_$(1)/pins = flow/pins.tcl flow/pins.py
 SIG_$(1)/grid = flow/$(1)_grid.tcl
 SIG_$(1)/scan = flow/scan.tcl
-SIG_$(1)/global_place = flow/global_place.tcl flow/stitch.tcl flow/views.tcl constraints/$($(1)_DESIGN).func.sdc
+SIG_$(1)/global_place = flow/global_place.tcl flow/stitch.tcl flow/scan_procs.tcl flow/views.tcl constraints/$($(1)_DESIGN).func.sdc
 SIG_$(1)/detail_place = flow/detail_place.tcl flow/views.tcl constraints/$($(1)_DESIGN).func.sdc
 SIG_$(1)/report = flow/report.tcl flow/views.tcl constraints/$($(1)_DESIGN).func.sdc
 
@@ -107,3 +107,13 @@ build/part/nce_part.%.lib: build/part/nce_part.lef
 	$(call level_env,part) CORNER=$(shell echo $* | tr a-z A-Z) $(call layout,flow/abstract.tcl,build/part/abstract.$*.log)
 abstract-part: build/part/nce_part.lef build/part/nce_part.ss.lib build/part/nce_part.tt.lib build/part/nce_part.ff.lib
 .PHONY: abstract-part
+
+# floorplan and scan targets of each placed level
+check-part check-top: check-%: build/%/detail_place.odb
+	$(call level_env,$*) $(call layout,flow/check_floorplan.tcl,build/$*/check_floorplan.log); status=$$?; grep "^PASS\|^FAIL\|check of" build/$*/check_floorplan.log; exit $$status
+.PHONY: check-part check-top
+
+# the checks of every landing
+ci:
+	bash .ci/checks.sh
+.PHONY: ci

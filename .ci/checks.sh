@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# the checks of every landing; a failed step is counted, and the run goes on to the end
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $name ($((SECONDS - start)) s), see $log"
+    tail -20 "$log"
+  fi
+}
+
+# sign-off of a level or a part of it; SIGNOFF OPEN (every miss listed in signoff/pending) passes
+signoff_step() {
+  local name=$1
+  shift
+  step "$name" signoff run "$@" -j 8
+  grep -h "^SIGNOFF\|^FAIL\|^OPEN\|^PASS" "build/ci/$name.log" | head -30
+}
+
+step model python3 -m pytest -q -p no:cacheprovider model
+signoff_step top-bench signoff/nce_top.toml --only lock,design,bench --out build/ci/signoff/top-bench
+signoff_step part-bench signoff/nce_part.toml --only lock,design,bench --out build/ci/signoff/part-bench
+signoff_step top-mutants signoff/nce_top.toml --only mutants --out build/ci/signoff/top-mutants
+
+# the flow at full size, as far as it goes, then the early sign-off and the floorplan check of each level
+step part-flow make part
+step top-flow make top
+signoff_step part-early signoff/nce_part.toml --early build/part/detail_place.def --out build/ci/signoff/part-early
+signoff_step top-early signoff/nce_top.toml --early build/top/detail_place.def --out build/ci/signoff/top-early
+step part-floorplan make check-part
+step top-floorplan make check-top
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
