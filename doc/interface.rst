@@ -453,11 +453,9 @@ with no strobe set changes nothing and clears no COMMIT bit.
      - ``[15:8]``
      - D_last, the same for the carrier's short last bundle
    * - CFG3
-     - ``[8:0]``
-     - ``w_self``, smoothing weight of the bundle itself
-   * - CFG3
      - ``[23:16]``
-     - ``w_side``, smoothing weight of each neighbour
+     - ``w_side``, smoothing weight of each neighbour (0 to 128). The weight
+       of the bundle itself is ``256 - 2*w_side``, so it has no field.
    * - CFG4
      - ``[15:0]``
      - N_ID
@@ -509,7 +507,7 @@ The outcome is not defined when software breaks these rules:
 * ``store_base + bundles_p <= 64`` in every partition, and the store regions
   of the active contexts do not overlap.
 * ``reorder_base + NB <= 256``.
-* ``w_self + 2*w_side = 256``.
+* ``w_side <= 128``.
 
 Requests that meet
 ------------------
@@ -566,8 +564,12 @@ Requests that meet
        pass frees both buffers, which drops the grid pass held there. Nothing
        deadlocks, and processing resumes in step once both buses carry the
        same sequence of symbols again.
-   * - a beat of a context whose active ``n_rb`` is 0
+   * - a grid beat or a port-B beat of a context whose active ``n_rb`` is 0
      - taken and discarded with INACTIVE, the buffer trackers do not change
+   * - a port-A beat of a context whose active ``n_rb`` is 0
+     - forwarded under the usual rules. The estimator may lead the grid on a
+       slot's first symbol, before the slot-first grid beat has activated the
+       context, and a port-A pass only fills the estimate buffer.
    * - a slot-first beat of an inactive context with COMMIT set
      - the activation comes first, and the beat is discarded only if the new
        ``n_rb`` is 0

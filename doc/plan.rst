@@ -170,8 +170,8 @@ discard is taken from the bus and not forwarded.
    * - Beat
      - Forwarded when
      - Otherwise
-   * - any beat of a context whose active ``n_rb`` is 0, checked after the
-       activation step
+   * - grid beat or port-B beat of a context whose active ``n_rb`` is 0,
+       checked after the activation step (port-A beats are not checked)
      - never
      - discarded, INACTIVE error, trackers unchanged
    * - grid pilot beat of X
@@ -481,7 +481,9 @@ The four partitions finish their bundles in the same cycle, and a single
 holding word would be overwritten by the next bundle's first beat before the
 writer reached it. The reorder address is ``reorder_base`` plus the global
 bundle ``start_rb_p / bsize + j``. The word holds the 16 means at
-``[319:0]`` (field f at ``[319-20f -: 20]``) and usable at bit 320.
+``[319:0]`` (field f at ``[319-20f -: 20]``) and usable at bit 320. Each of
+the four macros keeps one ``bun_`` beat, fields ``4q`` to ``4q+3`` in its bits
+``[79:0]``, and the first macro also keeps the usable bit at bit 80.
 
 Smoothing and output
 ~~~~~~~~~~~~~~~~~~~~
@@ -493,15 +495,18 @@ usable bit::
     if u_b = 0:  out = 0, usable = 0
     L   = m_(b-1) if b > 0 and u_(b-1), else m_b
     Rt  = m_(b+1) if b < NB-1 and u_(b+1), else m_b
-    out_f = sat20((w_self * m_b,f + w_side * (L_f + Rt_f)) >>> 8)
+    out_f = sat20(m_b,f + ((w_side * (L_f + Rt_f - 2*m_b,f)) >>> 8))
 
-A neighbour that is missing at a carrier edge or unusable is replaced by the
-bundle itself. The weights then still add up to 256
-(``w_self + 2*w_side = 256``), and the window renormalizes without a
-divider.
+This is the window ``(w_self * m_b + w_side * (L + Rt)) / 256`` with
+``w_self = 256 - 2*w_side``, so only ``w_side`` is a register field and only
+one product per field is needed. A neighbour that is missing at a carrier
+edge or unusable is replaced by the bundle itself, so the weights still add
+up to 256 and the window renormalizes without a divider.
 Smoothing crosses partition boundaries because it runs on the reorder
 buffer. The stage sends one bundle per cycle on ``cov_`` under ``cov_ready``,
-through a small FIFO at the south edge with ``cov_data`` registered.
+through a two-entry output stage at the south edge with ``cov_data``
+registered. The output stage's ready toward the column is a register, so
+``cov_ready`` only reaches logic at the pins.
 
 Numeric formats
 ---------------
@@ -555,9 +560,9 @@ Numeric formats
    * - bundle mean, reorder field, output field
      - s20
      - saturated to [-2^19, 2^19 - 1]
-   * - w_self, w_side
-     - u9, u8
-     - ``w_self + 2*w_side = 256``
+   * - w_side
+     - u8
+     - at most 128; the bundle's own weight is ``256 - 2*w_side``
    * - smoothing sum
      - s30
      - before the shift by 8
@@ -754,7 +759,8 @@ synthesis.
      - ``ceil(273 / 2)``
    * - reorder word
      - 321 of 512 bits
-     - 16 x 20 bits and the usable bit
+     - 16 x 20 bits and the usable bit, 81 bits in the first macro and 80 in
+       each of the others
    * - partition macros
      - 11,540 um2
      - 12 x 16.72 x 42.0 um and 2 x 33.25 x 46.8 um

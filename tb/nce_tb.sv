@@ -917,7 +917,7 @@ module nce_tb;
     int number;
     logic [31:0] value;
     logic [31:0] masks [7];
-    masks = '{32'h0003_FFFF, 32'h07FF_FFFF, 32'h0000_FFFF, 32'h00FF_01FF, 32'h03FF_FFFF, 32'h3FFF_0FFF,
+    masks = '{32'h0003_FFFF, 32'h07FF_FFFF, 32'h0000_FFFF, 32'h00FF_0000, 32'h03FF_FFFF, 32'h3FFF_0FFF,
               32'h0000_FF3F};
     while (!background_stop) begin
       case (axi_next_random() % 4)
