@@ -289,7 +289,10 @@ Throughput and latency
 An estimate pass of 414 beats is accepted within 416 cycles, from its first
 to its last accepted beat, when ``est_valid`` stays high and the pass's
 ordering conditions hold at its first beat. The testbench reports the figure
-as ``FIGURE pass_cycles N``. A beat taken at the south pins reaches the input
+as ``FIGURE pass_cycles N``. To keep a port-B pass unbroken, ``est_ready``
+stays low after the last beat of a port-A pass has been taken until the
+pilot buffer holds that symbol and every partition has written its last grid
+beat. The port-B pass then flows at one beat per cycle. A beat taken at the south pins reaches the input
 register of the farthest partition four cycles later, counting the pin
 register.
 
@@ -800,10 +803,6 @@ estimate beats flow under credits, without a ready. ``grid_credit`` and
      - out
      - 1
      - pulse when an addition to a count N is clipped at 255
-   * - ``sts_unusable``
-     - out
-     - 1
-     - reserved, tied low
 
 The ``cfg_drain_*`` fields are stable from the ``cfg_drain_valid`` pulse
 until ``sts_drain_done``. The reorder address of local bundle j is

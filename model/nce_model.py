@@ -210,7 +210,7 @@ class Context:
             | (self.nscid & 1) << 17,
             (self.start_rb[0] & 0x1FF) | (self.start_rb[1] & 0x1FF) << 9 | (self.start_rb[2] & 0x1FF) << 18,
             (self.d & 0xFF) | (self.d_last & 0xFF) << 8,
-            (self.w_self & 0x1FF) | (self.w_side & 0xFF) << 16,
+            (self.w_side & 0xFF) << 16,
             (self.n_id & 0xFFFF) | (self.cover & 0xFF) << 16 | (self.port_en & 3) << 24,
             (self.seq_offset & 0xFFF) | (self.lmask & 0x3FFF) << 16,
             (self.store_base & 0x3F) | (self.reorder_base & 0xFF) << 8,
@@ -231,7 +231,7 @@ class Context:
             nscid=cfg0 >> 17 & 1,
             start_rb=(cfg1 & 0x1FF, cfg1 >> 9 & 0x1FF, cfg1 >> 18 & 0x1FF),
             d=cfg2 & 0xFF, d_last=cfg2 >> 8 & 0xFF,
-            w_self=cfg3 & 0x1FF, w_side=cfg3 >> 16 & 0xFF,
+            w_self=256 - 2 * (cfg3 >> 16 & 0xFF), w_side=cfg3 >> 16 & 0xFF,
             n_id=cfg4 & 0xFFFF, cover=cfg4 >> 16 & 0xFF, port_en=cfg4 >> 24 & 3,
             seq_offset=cfg5 & 0xFFF, lmask=cfg5 >> 16 & 0x3FFF,
             store_base=cfg6 & 0x3F, reorder_base=cfg6 >> 8 & 0xFF)
@@ -239,7 +239,7 @@ class Context:
 
 OFF = Context(n_rb=0, start_rb=(0, 0, 0))
 
-REGISTER_MASKS = (0x3FFFF, 0x7FFFFFF, 0xFFFF, 0xFF01FF, 0x3FFFFFF, 0x3FFF0FFF, 0xFF3F, 0x1)
+REGISTER_MASKS = (0x3FFFF, 0x7FFFFFF, 0xFFFF, 0xFF0000, 0x3FFFFFF, 0x3FFF0FFF, 0xFF3F, 0x1)
 
 
 # pilot pattern
@@ -359,7 +359,7 @@ def smooth(ctx, means):
             continue
         left = means[b - 1][1] if b > 0 and means[b - 1][0] else centre
         right = means[b + 1][1] if b < nb - 1 and means[b + 1][0] else centre
-        fields = [saturate((ctx.w_self * centre[f] + ctx.w_side * (left[f] + right[f])) >> 8, MEAN_BITS)
+        fields = [saturate(centre[f] + (ctx.w_side * (left[f] + right[f] - 2 * centre[f]) >> 8), MEAN_BITS)
                   for f in range(FIELDS)]
         out.append(CovOutput(b, True, last, fields))
     return out

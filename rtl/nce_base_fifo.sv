@@ -6,6 +6,7 @@ module nce_base_fifo #(
   input  logic             scan_en,
   input  logic             in_valid,
   output logic             in_ready,
+  input  logic             in_stop,
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
   input  logic             out_pop,
@@ -46,7 +47,7 @@ module nce_base_fifo #(
       end else if (out_pop) begin
         spare_valid <= 1'b0;
       end
-      ready_q <= !(spare_load || (spare_valid && !out_pop));
+      ready_q <= !in_stop && !(spare_load || (spare_valid && !out_pop));
     end
   end
 

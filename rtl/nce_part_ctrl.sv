@@ -342,9 +342,9 @@ module nce_part_ctrl (
 
   always_ff @(posedge clk) begin
     clear_base <= cfg_store_base[6*grid_1_ctx +: 6];
-    if (clear_code == 2'd2) clear_count <= (clear_nrb + 7'd3) >> 2;
+    if (clear_code == 2'd2) clear_count <= 7'(({1'b0, clear_nrb} + 8'd3) >> 2);
     else if (clear_code == 2'd0) clear_count <= clear_nrb;
-    else clear_count <= (clear_nrb + 7'd1) >> 1;
+    else clear_count <= 7'(({1'b0, clear_nrb} + 8'd1) >> 1);
   end
 
   // drain

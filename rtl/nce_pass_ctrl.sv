@@ -18,6 +18,12 @@ module nce_pass_ctrl (
   output logic        est_pop,
   output logic        est_forward,
 
+  // estimate beats taken at the pins
+  input  logic        pin_est_take,
+  input  logic        pin_est_port,
+  input  logic        pin_est_last,
+  output logic        est_stop,
+
   // credits back from the partitions
   input  logic [3:0]  grid_credit,
   input  logic [3:0]  est_credit,
@@ -73,9 +79,14 @@ module nce_pass_ctrl (
   logic est_inactive;
   logic est_estimate_match;
   logic est_pilot_match;
-  logic est_pilot_other;
   logic est_order;
   logic est_second_go;
+  logic est_discard;
+  logic est_release;
+  logic est_slot_end;
+  logic second_wait;
+  logic second_ready;
+  logic [3:0] closing;
 
   logic pilot_watch_load;
   logic pilot_watch_busy;
@@ -98,7 +109,7 @@ module nce_pass_ctrl (
   assign grid_last = grid_index[1];
   assign grid_eos = grid_index[0];
 
-  assign activate = grid_valid && grid_first && !activated && !drain_busy[grid_ctx];
+  assign activate = grid_valid && grid_first && !activated && !closing[grid_ctx] && !drain_busy[grid_ctx] && (grid_kind || grid_pilot_ok);
   assign activate_ctx = grid_ctx;
   assign activate_commit = commit[grid_ctx];
 
@@ -115,23 +126,26 @@ module nce_pass_ctrl (
   assign est_last = est_index[1];
   assign est_eos = est_index[0];
 
-  assign est_inactive = !ctx_on[est_ctx];
+  // a port-A beat may lead the slot's activation, so it is taken in any state
+  assign est_inactive = est_port && !ctx_on[est_ctx];
   assign est_estimate_match = (estimate_state == FULL) && (estimate_symbol == est_symbol);
   assign est_pilot_match = (pilot_symbol == est_symbol);
-  assign est_pilot_other = ((pilot_state == FILL) || (pilot_state == FULL)) && !est_pilot_match;
   assign est_second_go = (pilot_state == FULL) && est_pilot_match && !pilot_watch_busy;
 
   always_comb begin
     if (est_port) begin
-      est_order = !est_estimate_match || est_pilot_other;
+      est_order = (pilot_state == FULL) && (!est_estimate_match || !est_pilot_match);
     end else begin
       est_order = !((estimate_state == FREE) || ((estimate_state == FILL) && (estimate_symbol == est_symbol)));
     end
   end
 
   assign est_forward = est_valid && !est_inactive && !est_order && est_credit_ok && (!est_port || est_second_go);
-  assign est_pop = (est_valid && (est_inactive || est_order)) || est_forward;
-  assign error_order = est_valid && !est_inactive && est_order;
+  assign est_discard = est_valid && !est_inactive && est_order;
+  assign est_release = (est_forward || est_discard) && est_port && est_last;
+  assign est_slot_end = est_forward && est_port && est_last && est_eos && !ctx_source[est_ctx];
+  assign est_pop = (est_valid && est_inactive) || est_discard || est_forward;
+  assign error_order = est_discard;
   assign error_inactive = grid_discard || (est_valid && est_inactive);
 
   // slot-first activation
@@ -181,7 +195,7 @@ module nce_pass_ctrl (
       if (grid_forward && !grid_kind) begin
         pilot_state <= grid_last ? FULL : FILL;
         pilot_symbol <= grid_symbol;
-      end else if (est_forward && est_port && est_last) begin
+      end else if (est_release) begin
         pilot_state <= RELEASE;
       end else if (free_watch_done) begin
         pilot_state <= FREE;
@@ -189,7 +203,7 @@ module nce_pass_ctrl (
       if (est_forward && !est_port) begin
         estimate_state <= est_last ? FULL : FILL;
         estimate_symbol <= est_symbol;
-      end else if (est_forward && est_last) begin
+      end else if (est_release) begin
         estimate_state <= FREE;
       end
     end
@@ -199,7 +213,7 @@ module nce_pass_ctrl (
   // out. Credits return in order, so the beat has left every partition's
   // input FIFO when all of them are back, whatever follows it on the bus.
   assign pilot_watch_load = grid_forward && !grid_kind && grid_last;
-  assign free_watch_load = est_forward && est_port && est_last;
+  assign free_watch_load = est_release;
   assign slot_watch_load = grid_forward && grid_kind && grid_last && grid_eos && ctx_source[grid_ctx];
   assign free_watch_done = free_watch_busy && (free_watch == '0);
   assign slot_watch_done = (slot_watch_mask != 4'd0) && (slot_watch == '0);
@@ -246,7 +260,7 @@ module nce_pass_ctrl (
       end
       if (free_watch_load) begin
         free_watch_busy <= 1'b1;
-        free_watch_eos <= est_eos && !ctx_source[est_ctx];
+        free_watch_eos <= est_slot_end;
         free_watch_ctx <= est_ctx;
       end else if (free_watch_done) begin
         free_watch_busy <= 1'b0;
@@ -263,6 +277,33 @@ module nce_pass_ctrl (
       end else if (slot_watch_done) begin
         slot_watch_mask <= '0;
       end
+    end
+  end
+
+  // a slot closes with the last beat of its eos pass and stays closed until
+  // its drain request, after which the drain itself holds the next slot
+  for (genvar c = 0; c < 4; c++) begin : g_closing
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        closing[c] <= 1'b0;
+      end else if ((est_slot_end && (est_ctx == 2'(c))) || (slot_watch_load && (grid_ctx == 2'(c)))) begin
+        closing[c] <= 1'b1;
+      end else if (drain_request[c]) begin
+        closing[c] <= 1'b0;
+      end
+    end
+  end
+
+  // the pins take no port-B beat before it can be forwarded. Otherwise the
+  // wait for the grid pass would count against the pass's own beats.
+  assign second_ready = (pilot_state == FULL) && !pilot_watch_busy;
+  assign est_stop = ((pin_est_take && !pin_est_port && pin_est_last) || second_wait) && !second_ready;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      second_wait <= 1'b0;
+    end else begin
+      second_wait <= est_stop;
     end
   end
 

@@ -207,7 +207,7 @@ module nce_regfile (
         commit[c] <= 1'b0;
       end else if (write_now && selected && (write_reg == 3'd7) && write_strobe[0] && write_data[0]) begin
         commit[c] <= 1'b1;
-      end else if ((write_now && selected && (write_reg != 3'd7)) || commit_taken[c]) begin
+      end else if ((write_now && selected && (write_reg != 3'd7) && (write_strobe != 4'd0)) || commit_taken[c]) begin
         commit[c] <= 1'b0;
       end
     end

@@ -24,10 +24,10 @@ module nce_reorder (
   logic [320:0] write_data;
   logic [328:0] grant_word;
   logic write_clk;
-  logic [511:0] macro_write;
-  // the top 191 bits of the word are always zero
+  logic [3:0][127:0] macro_write;
+  // each macro keeps four fields, and the first one the usable bit too
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [511:0] macro_read;
+  logic [3:0][127:0] macro_read;
   /* verilator lint_on UNUSEDSIGNAL */
   logic macro_enable;
   logic [7:0] macro_address;
@@ -127,22 +127,27 @@ module nce_reorder (
 
   assign idle = (hold_full == 4'd0) && !write_valid;
 
-  // 256 x 512 buffer from four macros
+  // 256 x 512 buffer from four macros, one bundle beat of four fields in each
   assign macro_enable = write_valid || read_enable;
   assign macro_address = write_valid ? write_address : read_address;
-  assign macro_write = {191'd0, write_data};
 
   for (genvar m = 0; m < 4; m++) begin : g_macro
+    if (m == 0) begin : g_flag
+      assign macro_write[m] = {47'd0, write_data[320], write_data[319-80*m -: 80]};
+    end else begin : g_plain
+      assign macro_write[m] = {48'd0, write_data[319-80*m -: 80]};
+    end
+
     nce_sram_256x128 u_sram (
       .clk        (clk),
       .enable     (macro_enable),
       .write      (write_valid),
       .address    (macro_address),
-      .write_data (macro_write[128*m +: 128]),
-      .read_data  (macro_read[128*m +: 128])
+      .write_data (macro_write[m]),
+      .read_data  (macro_read[m])
     );
   end
 
-  assign read_data = macro_read[320:0];
+  assign read_data = {macro_read[0][80], macro_read[0][79:0], macro_read[1][79:0], macro_read[2][79:0], macro_read[3][79:0]};
 
 endmodule

@@ -152,32 +152,23 @@ module nce_seq_gen (
     if (reset) begin
       state <= STATE_READY;
       ready <= 1'b0;
-    end else begin
-      case (state)
-        STATE_READY: begin
-          if (start) begin
-            state <= STATE_MULTIPLY;
-            ready <= 1'b0;
-          end
-        end
-        STATE_MULTIPLY: begin
-          if (iteration == 4'd11) state <= STATE_LOAD;
-        end
-        STATE_LOAD: begin
-          state <= STATE_ADVANCE;
-        end
-        default: begin
-          if (remaining == 14'd0) begin
-            state <= STATE_READY;
-            ready <= 1'b1;
-          end
-        end
-      endcase
+    end else if (start) begin
+      // a new symbol restarts the generator in any state, because a port-B
+      // pass discarded for its order leaves the previous fast-forward running
+      state <= STATE_MULTIPLY;
+      ready <= 1'b0;
+    end else if (state == STATE_MULTIPLY) begin
+      if (iteration == 4'd11) state <= STATE_LOAD;
+    end else if (state == STATE_LOAD) begin
+      state <= STATE_ADVANCE;
+    end else if (state == STATE_ADVANCE && remaining == 14'd0) begin
+      state <= STATE_READY;
+      ready <= 1'b1;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (state == STATE_READY) iteration <= 4'd0;
+    if (start) iteration <= 4'd0;
     else if (state == STATE_MULTIPLY) iteration <= iteration + 4'd1;
   end
 

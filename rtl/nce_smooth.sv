@@ -21,8 +21,7 @@ module nce_smooth (
   output logic          cov_valid,
   input  logic          cov_ready,
   output logic [319:0]  cov_data,
-  output logic [11:0]   cov_index,
-  output logic [15:0]   unusable_count
+  output logic [11:0]   cov_index
 );
 
   localparam int DEPTH = 7;
@@ -293,15 +292,6 @@ module nce_smooth (
   end
 
   assign cov_valid = out_valid && reset_n;
-
-  // unusable bundles sent
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      unusable_count <= '0;
-    end else if (cov_valid && cov_ready && !cov_index[1]) begin
-      unusable_count <= unusable_count + 16'd1;
-    end
-  end
 
   assign busy = active || valid0 || valid1 || valid2 || valid3 || valid4 || (count != 4'd0) || out_valid;
 

@@ -60,6 +60,7 @@ module nce_top (
 
   // resets
   logic clk_reset_n;
+  logic port_reset_n;
   logic aclk_reset_n;
   logic [3:0] part_reset_n;
 
@@ -72,6 +73,7 @@ module nce_top (
   logic [EST_WIDTH-1:0] est_head;
   logic est_pop;
   logic est_forward;
+  logic est_stop;
   logic foot_grid_valid;
   logic [GRID_WIDTH-1:0] foot_grid;
   logic foot_est_valid;
@@ -170,6 +172,11 @@ module nce_top (
   logic read_enable;
   logic [7:0] read_address;
   logic [320:0] read_data;
+  logic smooth_valid;
+  logic smooth_ready;
+  logic [319:0] smooth_data;
+  logic [11:0] smooth_index;
+  logic cov_head_valid;
   logic [15:0] unusable_count;
 
   // events
@@ -193,6 +200,15 @@ module nce_top (
     .reset_out_n (aclk_reset_n)
   );
 
+  // a second synchronizer at the south edge gates the pin handshakes, so
+  // that the ready and valid outputs do not wait for a reset net from the
+  // middle of the die
+  nce_reset_sync u_port_reset (
+    .clk         (clk),
+    .reset_in_n  (rst_n),
+    .reset_out_n (port_reset_n)
+  );
+
   // one register a partition, placed at its pins
   always_ff @(posedge clk) begin
     part_reset_n <= {4{clk_reset_n}};
@@ -203,10 +219,11 @@ module nce_top (
     .WIDTH (GRID_WIDTH)
   ) u_grid_fifo (
     .clk       (clk),
-    .reset_n   (clk_reset_n),
+    .reset_n   (port_reset_n),
     .scan_en   (scan_en),
     .in_valid  (grid_valid),
     .in_ready  (grid_ready),
+    .in_stop   (1'b0),
     .in_data   ({grid_data, grid_index, grid_type}),
     .out_valid (grid_head_valid),
     .out_pop   (grid_pop),
@@ -217,10 +234,11 @@ module nce_top (
     .WIDTH (EST_WIDTH)
   ) u_est_fifo (
     .clk       (clk),
-    .reset_n   (clk_reset_n),
+    .reset_n   (port_reset_n),
     .scan_en   (scan_en),
     .in_valid  (est_valid),
     .in_ready  (est_ready),
+    .in_stop   (est_stop),
     .in_data   ({est_data, est_index, est_port}),
     .out_valid (est_head_valid),
     .out_pop   (est_pop),
@@ -241,6 +259,10 @@ module nce_top (
     .est_port        (est_head[0]),
     .est_pop         (est_pop),
     .est_forward     (est_forward),
+    .pin_est_take    (est_valid && est_ready),
+    .pin_est_port    (est_port),
+    .pin_est_last    (est_index[1]),
+    .est_stop        (est_stop),
     .grid_credit     (grid_credit),
     .est_credit      (est_credit),
     .ctx_on          (ctx_on),
@@ -680,12 +702,38 @@ module nce_top (
     .read_enable    (read_enable),
     .read_address   (read_address),
     .read_data      (read_data),
-    .cov_valid      (cov_valid),
-    .cov_ready      (cov_ready),
-    .cov_data       (cov_data),
-    .cov_index      (cov_index),
-    .unusable_count (unusable_count)
+    .cov_valid      (smooth_valid),
+    .cov_ready      (smooth_ready),
+    .cov_data       (smooth_data),
+    .cov_index      (smooth_index)
   );
+
+  // output stage at the south pins; its ready toward the column is a register
+  nce_base_fifo #(
+    .WIDTH (332)
+  ) u_cov_fifo (
+    .clk       (clk),
+    .reset_n   (port_reset_n),
+    .scan_en   (scan_en),
+    .in_valid  (smooth_valid),
+    .in_ready  (smooth_ready),
+    .in_stop   (1'b0),
+    .in_data   ({smooth_data, smooth_index}),
+    .out_valid (cov_head_valid),
+    .out_pop   (cov_valid && cov_ready),
+    .out_data  ({cov_data, cov_index})
+  );
+
+  assign cov_valid = cov_head_valid && port_reset_n;
+
+  // unusable bundles sent
+  always_ff @(posedge clk) begin
+    if (!port_reset_n) begin
+      unusable_count <= '0;
+    end else if (cov_valid && cov_ready && !cov_index[1]) begin
+      unusable_count <= unusable_count + 16'd1;
+    end
+  end
 
   // events toward the register file
   for (genvar c = 0; c < 4; c++) begin : g_commit_event
