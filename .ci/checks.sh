@@ -33,6 +33,7 @@ step model python3 -m pytest -q -p no:cacheprovider model
 signoff_step top-bench signoff/nce_top.toml --only lock,design,bench --out build/ci/signoff/top-bench
 signoff_step part-bench signoff/nce_part.toml --only lock,design,bench --out build/ci/signoff/part-bench
 signoff_step top-mutants signoff/nce_top.toml --only mutants --out build/ci/signoff/top-mutants
+signoff_step top-coverage signoff/nce_top.toml --only coverage --out build/ci/signoff/top-coverage
 
 # the flow at full size, as far as it goes, then the early sign-off and the floorplan check of each level
 step part-flow make part
