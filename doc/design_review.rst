@@ -22,7 +22,7 @@ those of the top-level testbench.
      - A port-B pass starts only after every partition has written the
        symbol's last grid beat. Only data-free beats wait during a port-B
        pass.
-     - ``dr1_est_leads``
+     - ``grid_half_rate``
    * - DR-2
      - A fixed sign change leaves the muted CRS port's pilot in every LTE
        residual (about 20 dB too much noise at 20 dB SNR), gives +r for both
@@ -31,7 +31,7 @@ those of the top-level testbench.
      - high
      - The sequence generator gives every element a weight per port (+1, -1
        or 0) and an accumulate flag from the context's pilot pattern.
-     - ``dr2_pilots``
+     - ``pilot_patterns``
    * - DR-3
      - With one register set, an NR 273-RB slot and an interleaved LTE
        100-RB carrier accumulate into each other's bundle words, or a
@@ -40,7 +40,7 @@ those of the top-level testbench.
      - Four carrier contexts with pending and active copies, a context number
        in every index, a drain copy, and a store and reorder region per
        context.
-     - ``dr3_contexts``
+     - ``contexts``
    * - DR-4
      - The synchronized rst_n acts three edges late while ``grid_ready``,
        ``axi_rvalid`` and ``axi_bvalid`` are still high, and logic that is
@@ -50,21 +50,21 @@ those of the top-level testbench.
        synchronized reset that asserts at once. Clock gates are open in
        reset, and ``axi_bvalid`` and ``axi_rvalid`` stay low for the whole
        of aresetn.
-     - ``dr4_resets``
+     - ``resets``
    * - DR-5
      - A one-cycle clk pulse on an edge without an aclk edge is lost, and an
        aclk strobe is seen twice by clk, while static timing passes both.
      - medium
      - Every signal between the domains is a level or an event. Events cross
        from clk to aclk as toggles and are held until taken.
-     - ``dr5_events``
+     - ``events``
    * - DR-6
      - With 4-RB bundles at 273 RB, smoothing sums of different N gives the
        1-RB last bundle 3 dB too much and its neighbour 0.9 dB too little.
      - medium
      - Bias correction turns each bundle into its corrected mean S/(N - D),
        or S/N for data-free elements, before smoothing.
-     - ``dr6_edges``
+     - ``carrier_edge``
    * - DR-7
      - The throughput goal of 416 cycles excludes L = 1, which the
        requirements accept.
@@ -78,7 +78,7 @@ those of the top-level testbench.
      - low
      - A context accumulates either residuals or data-free elements, so N is
        the pilot count of a residual bundle.
-     - ``dr8_sources``
+     - ``sources``
    * - DR-9
      - The macros block M1 to M4, and with the bundle store at the pin edge
        the partition's north side needs about 186 um of 185.
@@ -159,14 +159,14 @@ without a finding.
      - medium
      - Each context has D_last for the carrier's short last bundle, used in
        the correction and in the usability check.
-     - ``dr6_edges``
+     - ``carrier_edge``
    * - DR-17
      - A data-free bundle filled in one slot and empty in the next sends the
        old mean as usable, and after power-up an arbitrary one.
      - high
      - Every store word has a valid bit, cleared at the context's slot-first
        beat and set by a write. A clear word reads as N = 0 and is unusable.
-     - ``dr8_sources``
+     - ``sources``
    * - DR-18
      - A slot starts between the writes of a multi-register change and runs
        with the new size and the old ranges, and aresetn alone lets the next
@@ -183,4 +183,4 @@ without a finding.
      - While either domain is in reset, and for two clk cycles after the
        sender leaves it, the receiver loads its copy without an event. No
        event crosses from aclk to clk.
-     - ``dr5_events``, ``dr4_resets``
+     - ``events``, ``resets``
