@@ -22,6 +22,11 @@ model = ["models/fakeram_256x64.v"]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.v"]
 
+# the spine's reorder buffer, which the top-level bench around the partition simulates
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
