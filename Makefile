@@ -113,6 +113,74 @@ check-part check-top: check-%: build/%/detail_place.odb
 	$(call level_env,$*) $(call layout,flow/check_floorplan.tcl,build/$*/check_floorplan.log); status=$$?; grep "^PASS\|^FAIL\|check of" build/$*/check_floorplan.log; exit $$status
 .PHONY: check-part check-top
 
+# verification of the last netlist of each level
+# the checks read the database of each level as it stands, and make part or make top brings it up to date
+VERIF_STAGE ?= detail_place
+VERIF := build/verif
+MEMORY_MODELS := $(wildcard models/fakeram*.v)
+or_fail = || { echo "FAIL  $@: $(1)"; exit 1; }
+
+define write_netlist
+	@mkdir -p $(VERIF)/$(1)
+	@test -f build/$(1)/$(VERIF_STAGE).odb || { echo "FAIL  $@: no build/$(1)/$(VERIF_STAGE).odb (make $(1) first)"; exit 1; }
+	@BUILD=build/$(1) STAGE=$(VERIF_STAGE) NETLIST=$(VERIF)/$(1)/$(VERIF_STAGE).v $(call layout,verif/netlist.tcl,$(VERIF)/$(1)/netlist.log) \
+	  $(call or_fail,no netlist written (see $(VERIF)/$(1)/netlist.log))
+endef
+
+$(VERIF)/cells.v: verif/cell_models.py
+	@mkdir -p $(@D)
+	python3 verif/cell_models.py $@
+
+# equivalence with the RTL, the partition alone and the top with the partitions as black boxes
+# synthesis is run again for its inner stages, which guide the checker, and should give the flow's netlist
+equiv-part:
+	$(call write_netlist,part)
+	@mkdir -p $(VERIF)/part/synth
+	@$(call synthesize_stages,$(VERIF)/part/synth/stages,nce_part,constraints/nce_part.func.sdc,$(VERIF)/part/synth,$(part_FILES),$(NLDM)/fakeram_256x64.lib $(NLDM)/fakeram7_64x256.lib) \
+	  $(call or_fail,synthesis failed (see $(VERIF)/part/synth/synth.log))
+	@cmp -s $(VERIF)/part/synth/synth.v build/part/synth.v || echo "note: synthesis of these sources differs from build/part/synth.v"
+	bash verif/check.sh equiv-part $(VERIF)/equiv-part.log \
+	  $(call equivalence,$(VERIF)/equiv-part,nce_part,$(VERIF)/part/$(VERIF_STAGE).v,clk,,$(part_MEMORIES),$(VERIF)/part/synth/stages,$(part_FILES))
+
+equiv-top:
+	$(call write_netlist,top)
+	@mkdir -p $(VERIF)/top/synth
+	@$(call synthesize_stages,$(VERIF)/top/synth/stages,nce_top,constraints/nce_top.func.sdc,$(VERIF)/top/synth,$(top_FILES),$(NLDM)/fakeram_256x128.lib build/part/nce_part.ss.lib,nce_part) \
+	  $(call or_fail,synthesis failed (see $(VERIF)/top/synth/synth.log))
+	@cmp -s $(VERIF)/top/synth/synth.v build/top/synth.v || echo "note: synthesis of these sources differs from build/top/synth.v"
+	bash verif/check.sh equiv-top $(VERIF)/equiv-top.log \
+	  $(call equivalence,$(VERIF)/equiv-top,nce_top,$(VERIF)/top/$(VERIF_STAGE).v,clk aclk,nce_part,$(top_MEMORIES),$(VERIF)/top/synth/stages,$(top_FILES))
+
+# scan shift through every chain of the netlist, the partitions at the top from their own netlist
+SCAN_PART_NETLIST ?= $(VERIF)/part/$(VERIF_STAGE).v
+SCAN_TOP_NETLIST ?= $(VERIF)/top/$(VERIF_STAGE).v
+
+scan-sim-part: $(VERIF)/cells.v
+	$(call write_netlist,part)
+	@mkdir -p $(VERIF)/scan-part
+	@python3 verif/scan_bench.py --netlist $(SCAN_PART_NETLIST) --top nce_part --log build/part/global_place.log \
+	  --clocks clk --resets rst_n --output $(VERIF)/scan-part/scan_tb.sv $(call or_fail,no testbench)
+	@printf '%s\n' $(VERIF)/cells.v $(MEMORY_MODELS) $(SCAN_PART_NETLIST) $(VERIF)/scan-part/scan_tb.sv > $(VERIF)/scan-part/files.f
+	bash verif/check.sh scan-sim-part $(VERIF)/scan-part/sim.log $(call simulate_netlist,$(VERIF)/scan-part/files.f,scan_tb,1)
+
+scan-sim-top: $(VERIF)/cells.v
+	$(call write_netlist,part)
+	$(call write_netlist,top)
+	@mkdir -p $(VERIF)/scan-top
+	@python3 verif/scan_bench.py --netlist $(SCAN_TOP_NETLIST) --top nce_top --log build/top/global_place.log \
+	  --block $(SCAN_PART_NETLIST) --block-log build/part/global_place.log \
+	  --clocks clk aclk --resets rst_n aresetn --output $(VERIF)/scan-top/scan_tb.sv $(call or_fail,no testbench)
+	@printf '%s\n' $(VERIF)/cells.v $(MEMORY_MODELS) $(SCAN_PART_NETLIST) $(SCAN_TOP_NETLIST) $(VERIF)/scan-top/scan_tb.sv > $(VERIF)/scan-top/files.f
+	bash verif/check.sh scan-sim-top $(VERIF)/scan-top/sim.log $(call simulate_netlist,$(VERIF)/scan-top/files.f,scan_tb,1)
+
+# four-state reset of the RTL top
+reset-sim: $(VERIF)/cells.v
+	@mkdir -p $(VERIF)/reset
+	@printf '%s\n' $(VERIF)/cells.v $(MEMORY_MODELS) $(top_FILES) verif/reset_tb.sv > $(VERIF)/reset/files.f
+	bash verif/check.sh reset-sim $(VERIF)/reset/sim.log $(call simulate_bench,$(VERIF)/reset/files.f,reset_tb,1)
+
+.PHONY: equiv-part equiv-top scan-sim-part scan-sim-top reset-sim
+
 # the checks of every landing
 ci:
 	bash .ci/checks.sh
