@@ -179,8 +179,14 @@ module nce_smooth (
     end
   end
 
+  // the index reaches cov_index, which must be known after reset even
+  // while cov_valid is low
   always_ff @(posedge stage3_clk) begin
-    index3 <= {ctx, token2[7:0], window_cur[320], token2[8]};
+    if (!reset_n) begin
+      index3 <= '0;
+    end else begin
+      index3 <= {ctx, token2[7:0], window_cur[320], token2[8]};
+    end
   end
 
   // weights
