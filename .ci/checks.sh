@@ -43,5 +43,12 @@ signoff_step top-early signoff/nce_top.toml --early build/top/detail_place.def -
 step part-floorplan make check-part
 step top-floorplan make check-top
 
+# the last netlist of each level against the RTL, scan shift through every chain, and the reset
+step reset-sim make reset-sim
+step part-scan-sim make scan-sim-part
+step top-scan-sim make scan-sim-top
+step part-equiv make equiv-part
+step top-equiv make equiv-top
+
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
