@@ -189,7 +189,7 @@ class Context:
             start, rbs = self.partition_range(p)
             if rbs < 0 or rbs > 127:
                 problems.append(f"partition {p} size {rbs}")
-            if start % self.bsize or (rbs % self.bsize and not self.partition_last_short(p)):
+            if (start % self.bsize and start != self.n_rb) or (rbs % self.bsize and not self.partition_last_short(p)):
                 problems.append(f"partition {p} not on bundle boundaries")
             if self.store_base + self.bundles(p) > 64:
                 problems.append(f"partition {p} store")

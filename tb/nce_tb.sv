@@ -666,6 +666,106 @@ module nce_tb;
     aresetn = 1'b1;
   endtask
 
+  // ready outputs are registers held in reset on the first two aclk edges after aresetn rises, so
+  // they rise after the third at the earliest and an access offered at once is taken on the fourth
+  task automatic release_aclk_reset_with_access();
+    int edges;
+    int aw_edge;
+    int w_edge;
+    int ar_edge;
+    int b_edge;
+    int r_edge;
+    bit aw_taken;
+    bit w_taken;
+    bit ar_taken;
+    bit b_taken;
+    bit r_taken;
+    logic [1:0] bresp;
+    logic [1:0] rresp;
+    logic [31:0] rdata;
+    while (axi_write_busy || axi_read_busy) begin
+      @(posedge aclk);
+    end
+    axi_write_busy = 1'b1;
+    axi_read_busy = 1'b1;
+    release_aclk_reset();
+    #(DRIVE_DELAY);
+    axi_awaddr = REG_ID;
+    axi_wdata = 32'hFFFF_FFFF;
+    axi_wstrb = 4'hF;
+    axi_awvalid = 1'b1;
+    axi_wvalid = 1'b1;
+    axi_bready = 1'b1;
+    axi_araddr = REG_ID;
+    axi_arvalid = 1'b1;
+    axi_rready = 1'b1;
+    edges = 0;
+    aw_edge = 0;
+    w_edge = 0;
+    ar_edge = 0;
+    b_edge = 0;
+    r_edge = 0;
+    waiting_for = "first AXI accesses after aresetn";
+    while ((b_edge == 0 || r_edge == 0) && edges < 40) begin
+      // sample on the clk falling edge just before the aclk edge, away from the edge itself
+      do begin
+        @(negedge clk);
+      end while (aclk);
+      aw_taken = axi_awvalid && axi_awready;
+      w_taken = axi_wvalid && axi_wready;
+      ar_taken = axi_arvalid && axi_arready;
+      b_taken = axi_bvalid && axi_bready;
+      r_taken = axi_rvalid && axi_rready;
+      bresp = axi_bresp;
+      rresp = axi_rresp;
+      rdata = axi_rdata;
+      @(posedge aclk);
+      edges++;
+      #(DRIVE_DELAY);
+      if (aw_taken) begin
+        aw_edge = edges;
+        axi_awvalid = 1'b0;
+      end
+      if (w_taken) begin
+        w_edge = edges;
+        axi_wvalid = 1'b0;
+      end
+      if (ar_taken) begin
+        ar_edge = edges;
+        axi_arvalid = 1'b0;
+      end
+      if (b_taken) begin
+        b_edge = edges;
+        axi_bready = 1'b0;
+        check(aw_edge != 0 && w_edge != 0, "write response after aresetn before address and data");
+        check(bresp == 2'b00, $sformatf("bresp %0d after aresetn", bresp));
+      end
+      if (r_taken) begin
+        r_edge = edges;
+        axi_rready = 1'b0;
+        check(ar_edge != 0, "read data after aresetn before address");
+        check(rresp == 2'b00, $sformatf("rresp %0d after aresetn", rresp));
+        check(rdata == ID_VALUE, $sformatf("ID read 0x%08h in the first cycle after aresetn", rdata));
+      end
+    end
+    $display("after aresetn: AW on aclk edge %0d, W on %0d, AR on %0d, B on %0d, R on %0d", aw_edge, w_edge,
+             ar_edge, b_edge, r_edge);
+    check(b_edge != 0 && r_edge != 0, "AXI accesses offered in the first cycle after aresetn not completed");
+    check(aw_edge == 0 || aw_edge >= 4,
+          $sformatf("write address taken on aclk edge %0d after aresetn rose", aw_edge));
+    check(w_edge == 0 || w_edge >= 4,
+          $sformatf("write data taken on aclk edge %0d after aresetn rose", w_edge));
+    check(ar_edge == 0 || ar_edge >= 4,
+          $sformatf("read address taken on aclk edge %0d after aresetn rose", ar_edge));
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+    axi_write_busy = 1'b0;
+    axi_read_busy = 1'b0;
+  endtask
+
   // common end checks
   task automatic idle_checks(input logic [3:0] active, input logic [2:0] errors);
     wait_quiet(200);
@@ -722,8 +822,6 @@ module nce_tb;
   endtask
 
   task automatic test_resets();
-    logic [31:0] value;
-    bit ok;
     int unusable_before;
 
     // clean slot
@@ -787,13 +885,7 @@ module nce_tb;
     axi_read_busy = 1'b0;
     unusable_before = unusable_seen;
     repeat (12) @(posedge aclk);
-    release_aclk_reset();
-    fork
-      begin
-        axi_read(REG_ID, value, ok);
-        check(!ok || value == ID_VALUE, $sformatf("ID read 0x%08h in the first cycle after aresetn", value));
-      end
-    join_none
+    release_aclk_reset_with_access();
     run_script(3);
     wait_group(2);
     wait_quiet(50);
@@ -892,10 +984,10 @@ module nce_tb;
   task automatic test_carrier_edge();
     run_script(0);
     start_sources();
-    for (int g = 0; g < 3; g++) begin
+    for (int g = 0; g < 4; g++) begin
       wait_group(g);
     end
-    idle_checks(4'b0111, 3'b000);
+    idle_checks(4'b1111, 3'b000);
   endtask
 
   task automatic test_sources();

@@ -399,7 +399,7 @@ def case_resets():
     case.configure(2, 2, spare)
     case.write(2, nm.cfg_offset(0, 3), 0x0040_0080)
 
-    # first access after aresetn, then every pending copy and COMMIT reads 0
+    # a write after aresetn, then every pending copy and COMMIT reads 0
     case.write(3, nm.cfg_offset(1, 2), 0x0000_0A05)
     for ctx_id in range(4):
         for number in range(7):
@@ -503,13 +503,22 @@ def case_carrier_edge():
     # 2-RB last bundle with k = 1, an empty partition 1
     gapped = context(n_rb=26, bundle_code=2, start_rb=(8, 8, 24), d=20, d_last=23, w_self=128, w_side=64,
                      n_id=902, cover=0b0010_0000, port_en=3, store_base=40, reorder_base=140)
+    # the whole carrier in partition 0, so partitions 1 to 3 start at its upper end, off a bundle
+    # boundary. bundle 4 (N = 24) is usable with D and would not be with D_last, and the short
+    # bundle 5 beside it is unusable
+    single = nm.Context(n_rb=11, bundle_code=1, start_rb=(11, 11, 11), d=3, d_last=30, w_self=128, w_side=64,
+                        n_id=903, cover=0b0010_0000, port_en=3, store_base=48, reorder_base=200)
     for ctx_id, ctx in enumerate((wide, narrow, gapped)):
         case.configure(0, ctx_id, ctx)
+    case.configure(0, 3, single)
     passes, _ = residual_slot(case, 0, wide, 2, [2])
     add_symbols(case, passes)
     passes, _ = residual_slot(case, 1, narrow, 3, [2, 11])
     add_symbols(case, passes)
     passes, _ = residual_slot(case, 2, gapped, 4, [2, 11], wild=0.5)
+    add_symbols(case, passes)
+    passes, (_, result) = residual_slot(case, 3, single, 5, [2, 11])
+    assert result.counts[4] == 24 and [item.bundle for item in result.cov if not item.usable] == [5]
     add_symbols(case, passes)
     return case
 
