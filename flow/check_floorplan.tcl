@@ -234,7 +234,7 @@ proc chain_next {net depth} {
   if {$depth == 0} { return {} }
   foreach iterm [$net getITerms] {
     set cell [$iterm getInst]
-    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} { continue }
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$cell getMaster] getName]]} { continue }
     foreach out [$cell getITerms] {
       if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
         set found [chain_next [$out getNet] [expr {$depth - 1}]]

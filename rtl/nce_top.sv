@@ -177,6 +177,7 @@ module nce_top (
   logic [319:0] smooth_data;
   logic [11:0] smooth_index;
   logic cov_head_valid;
+  logic unusable_sent;
   logic [15:0] unusable_count;
 
   // events
@@ -726,12 +727,17 @@ module nce_top (
 
   assign cov_valid = cov_head_valid && port_reset_n;
 
-  // unusable bundles sent
+  // unusable bundles sent, counted a cycle after the handshake so that
+  // cov_ready only reaches one register
   always_ff @(posedge clk) begin
     if (!port_reset_n) begin
+      unusable_sent <= 1'b0;
       unusable_count <= '0;
-    end else if (cov_valid && cov_ready && !cov_index[1]) begin
-      unusable_count <= unusable_count + 16'd1;
+    end else begin
+      unusable_sent <= cov_valid && cov_ready && !cov_index[1];
+      if (unusable_sent) begin
+        unusable_count <= unusable_count + 16'd1;
+      end
     end
   end
 
