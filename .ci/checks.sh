@@ -37,6 +37,7 @@ signoff_step top-coverage signoff/nce_top.toml --only coverage --out build/ci/si
 
 # the flow at full size, as far as it goes, then the early sign-off and the floorplan check of each level
 step part-flow make part
+step part-views make abstract-part
 step top-flow make top
 signoff_step part-early signoff/nce_part.toml --early build/part/detail_place.def --out build/ci/signoff/part-early
 signoff_step top-early signoff/nce_top.toml --early build/top/detail_place.def --out build/ci/signoff/top-early
