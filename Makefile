@@ -28,12 +28,15 @@ level_env = DESIGN=$($(1)_DESIGN) BUILD=build/$(1) MEMORIES="$($(1)_MEMORIES)" B
   TOP_LAYER=$($(1)_TOP_LAYER) PLACE_DENSITY=$($(1)_DENSITY) IMAGE_RESOLUTION=$($(1)_IMAGE) \
   PILOT_MACROS="*u_pilot_buffer*" ESTIMATE_MACROS="*u_estimate_buffer*" STORE_MACROS="*u_accum*"
 
-STAGES := floorplan macros pins grid scan global_place detail_place
+STAGES := floorplan macros pins grid scan global_place detail_place cts global_route detail_route fill
 
-.PHONY: all part top clean-part clean-top FORCE
+.PHONY: all part top top-routed clean-part clean-top FORCE
 all: part top
-part: build/part/placed.summary.txt build/part/detail_place.png build/part/nce_part.lef
+part: build/part/placed.summary.txt build/part/detail_place.png build/part/nce_part.lef build/part/final.gds \
+  build/part/final.ss.summary.txt
+# the top stops at placement until its clock tree and routing stages are proven
 top: build/top/placed.summary.txt build/top/detail_place.png
+top-routed: top build/top/final.gds build/top/final.ss.summary.txt
 
 # a signature changes only when the content of its inputs does, so that a touched file rebuilds nothing
 build/%.sig: FORCE
@@ -61,6 +64,12 @@ SIG_$(1)/scan = flow/scan.tcl
 SIG_$(1)/global_place = flow/global_place.tcl flow/stitch.tcl flow/scan_procs.tcl flow/views.tcl constraints/$($(1)_DESIGN).func.sdc
 SIG_$(1)/detail_place = flow/detail_place.tcl flow/views.tcl constraints/$($(1)_DESIGN).func.sdc
 SIG_$(1)/report = flow/report.tcl flow/views.tcl constraints/$($(1)_DESIGN).func.sdc
+SIG_$(1)/cts = flow/cts.tcl flow/views.tcl constraints/$($(1)_DESIGN).func.sdc
+SIG_$(1)/global_route = flow/global_route.tcl flow/views.tcl constraints/$($(1)_DESIGN).func.sdc
+SIG_$(1)/detail_route = flow/detail_route.tcl flow/views.tcl constraints/$($(1)_DESIGN).func.sdc
+SIG_$(1)/fill = flow/fill.tcl flow/views.tcl
+SIG_$(1)/final_report = flow/final_report.tcl flow/views.tcl constraints/$($(1)_DESIGN).func.sdc
+SIG_$(1)/gds = flow/gds.py
 
 build/$(1)/floorplan.odb: build/$(1)/synth.v build/$(1)/floorplan.sig
 	$(call level_env,$(1)) $(call layout,flow/$(1)_floorplan.tcl,build/$(1)/floorplan.log)
@@ -78,6 +87,22 @@ build/$(1)/detail_place.odb build/$(1)/detail_place.def &: build/$(1)/global_pla
 	$(call level_env,$(1)) $(call layout,flow/detail_place.tcl,build/$(1)/detail_place.log)
 build/$(1)/placed.summary.txt: build/$(1)/detail_place.odb build/$(1)/report.sig
 	$(call level_env,$(1)) $(call layout,flow/report.tcl,build/$(1)/report.log)
+build/$(1)/cts.odb: build/$(1)/detail_place.odb build/$(1)/cts.sig
+	$(call level_env,$(1)) $(call layout,flow/cts.tcl,build/$(1)/cts.log)
+build/$(1)/global_route.odb: build/$(1)/cts.odb build/$(1)/global_route.sig
+	$(call level_env,$(1)) $(call layout,flow/global_route.tcl,build/$(1)/global_route.log)
+build/$(1)/detail_route.odb: build/$(1)/global_route.odb build/$(1)/detail_route.sig
+	$(call level_env,$(1)) $(call layout,flow/detail_route.tcl,build/$(1)/detail_route.log)
+build/$(1)/fill.odb build/$(1)/final.def &: build/$(1)/detail_route.odb build/$(1)/fill.sig
+	$(call level_env,$(1)) $(call layout,flow/fill.tcl,build/$(1)/fill.log)
+build/$(1)/final.ss.summary.txt build/$(1)/final.ff.summary.txt &: build/$(1)/fill.odb build/$(1)/final_report.sig
+	$(call level_env,$(1)) CORNER=SS $(call layout,flow/final_report.tcl,build/$(1)/final_report.ss.log)
+	$(call level_env,$(1)) CORNER=FF $(call layout,flow/final_report.tcl,build/$(1)/final_report.ff.log)
+build/$(1)/final.gds: build/$(1)/final.def build/$(1)/gds.sig $(if $($(1)_BLOCKS),build/part/final.gds)
+	$$(PYTHON_EXE) flow/gds.py --def build/$(1)/final.def --top $($(1)_DESIGN) \
+	  $(foreach m,$($(1)_MEMORIES),--lef $(PLATFORM)/lef/$(m).lef) $(foreach b,$($(1)_BLOCKS),--lef build/part/$(b).lef) \
+	  $(foreach vt,R L SL,--gds $(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  $(foreach b,$($(1)_BLOCKS),--gds build/part/final.gds) --out $$@ > build/$(1)/gds.log 2>&1
 build/$(1)/detail_place.png: build/$(1)/detail_place.def flow/image.tcl
 	$(call level_env,$(1)) QT_QPA_PLATFORM=offscreen openroad -exit flow/image.tcl > build/$(1)/image.log 2>&1
 
@@ -91,22 +116,36 @@ global-place-$(1): build/$(1)/global_place.odb
 place-$(1): build/$(1)/detail_place.odb
 report-$(1): build/$(1)/placed.summary.txt
 image-$(1): build/$(1)/detail_place.png
+cts-$(1): build/$(1)/cts.odb
+global-route-$(1): build/$(1)/global_route.odb
+detail-route-$(1): build/$(1)/detail_route.odb
+fill-$(1): build/$(1)/final.def
+routed-report-$(1): build/$(1)/final.ss.summary.txt
+gds-$(1): build/$(1)/final.gds
 early-$(1): build/$(1)/detail_place.def
 	signoff run signoff/$($(1)_DESIGN).toml --early build/$(1)/detail_place.def --out build/signoff/$($(1)_DESIGN).early
 clean-$(1):
-	rm -f $(foreach s,$(STAGES),build/$(1)/$(s).odb) build/$(1)/synth.v build/$(1)/*.sig
-.PHONY: synth-$(1) floorplan-$(1) macros-$(1) pins-$(1) grid-$(1) scan-$(1) global-place-$(1) place-$(1) report-$(1) image-$(1) early-$(1)
+	rm -f $(foreach s,$(STAGES),build/$(1)/$(s).odb) build/$(1)/final.def build/$(1)/final.gds build/$(1)/synth.v build/$(1)/*.sig
+.PHONY: synth-$(1) floorplan-$(1) macros-$(1) pins-$(1) grid-$(1) scan-$(1) global-place-$(1) place-$(1) report-$(1) image-$(1) early-$(1) \
+  cts-$(1) global-route-$(1) detail-route-$(1) fill-$(1) routed-report-$(1) gds-$(1)
 endef
 $(foreach level,part top,$(eval $(call stage_rules,$(level))))
 
-# abstract of the placed partition for the top, one corner a session
+# views of the routed partition for the top, one corner a session
 SIG_part/abstract = flow/abstract.tcl flow/views.tcl constraints/nce_part.func.sdc
-build/part/nce_part.lef: build/part/detail_place.odb build/part/abstract.sig
+build/part/nce_part.lef: build/part/fill.odb build/part/abstract.sig
 	$(call level_env,part) CORNER=SS $(call layout,flow/abstract.tcl,build/part/abstract.ss.log)
 build/part/nce_part.%.lib: build/part/nce_part.lef
 	$(call level_env,part) CORNER=$(shell echo $* | tr a-z A-Z) $(call layout,flow/abstract.tcl,build/part/abstract.$*.log)
 abstract-part: build/part/nce_part.lef build/part/nce_part.ss.lib build/part/nce_part.tt.lib build/part/nce_part.ff.lib
 .PHONY: abstract-part
+
+# memory views without internal power, for the power and drop analysis
+build/power/%.lib: flow/sram_views.py
+	@mkdir -p $(@D)
+	python3 flow/sram_views.py $(NLDM)/$*.lib $@
+power-views: $(foreach m,fakeram_256x64 fakeram7_64x256 fakeram_256x128,build/power/$(m).lib)
+.PHONY: power-views
 
 # floorplan and scan targets of each placed level
 check-part check-top: check-%: build/%/detail_place.odb

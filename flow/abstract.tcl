@@ -1,14 +1,15 @@
 set_thread_count 8
 set read_physical 0
 source flow/views.tcl
-read_db $::env(BUILD)/detail_place.odb
+read_db $::env(BUILD)/fill.odb
+set ::clock_tree_built 1
 
 # the model is written without port drivers, which it would otherwise count into every arc
 set timing_model 1
 read_sdc constraints/nce_part.func.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal M1-$::env(TOP_LAYER)
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 write_timing_model -library_name nce_part_[string tolower $corner] $::env(BUILD)/nce_part.[string tolower $corner].lib
 if {$corner eq "SS"} {

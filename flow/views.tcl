@@ -14,17 +14,26 @@ if {![info exists read_physical] || $read_physical} {
   }
 }
 
-# one corner a session: SS (default), TT or FF
+# one corner a session: SS (default), TT or FF; the steps from the clock tree on repair SS and FF together
+if {![info exists corners]} {
+  set corners [list [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]]
+}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
 # synthesis maps to RVT and LVT, and the super-low threshold cells serve timing repair on the worst paths only
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-foreach vt {RVT LVT SLVT} {
-  foreach group {SEQ INVBUF SIMPLE AO OA} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] end]
+foreach corner $corners {
+  set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach vt {RVT LVT SLVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+      read_liberty {*}$scene [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] end]
+    }
+  }
+  foreach memory $::env(MEMORIES) {
+    read_liberty {*}$scene $platform/lib/NLDM/$memory.lib
+  }
+  foreach block $::env(BLOCKS) {
+    read_liberty {*}$scene $::env(BUILD)/../part/$block.[string tolower $corner].lib
   }
 }
-foreach memory $::env(MEMORIES) {
-  read_liberty $platform/lib/NLDM/$memory.lib
-}
-foreach block $::env(BLOCKS) {
-  read_liberty $::env(BUILD)/../part/$block.[string tolower $corner].lib
-}
+set corner [lindex $corners 0]

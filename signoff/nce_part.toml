@@ -14,13 +14,16 @@ sdc = ["constraints/nce_part.func.sdc"]
 name = "shift"
 sdc = ["constraints/nce_part.shift.sdc"]
 
+# the typical views, which power and drop read, are copies without internal power (flow/sram_views.py)
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib", typical = "build/power/fakeram_256x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.v"]
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib", typical = "build/power/fakeram7_64x256.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
 
 # the spine's reorder buffer, which the top-level bench around the partition simulates
 [[macro]]

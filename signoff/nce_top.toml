@@ -14,17 +14,21 @@ sdc = ["constraints/nce_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/nce_top.shift.sdc"]
 
+# the typical views, which power and drop read, are copies without internal power (flow/sram_views.py)
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib", typical = "build/power/fakeram_256x128.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib", typical = "build/power/fakeram_256x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.v"]
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib", typical = "build/power/fakeram7_64x256.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
 
 [[macro]]
 name = "nce_part"
