@@ -30,14 +30,21 @@ signoff_step() {
 }
 
 step model python3 -m pytest -q -p no:cacheprovider model
+
+# the partition's flow to GDS takes longest, so it runs beside the sign-off checks of the RTL
+( make part > build/ci/part-flow.log 2>&1; echo $? > build/ci/part-flow.status ) &
+part_flow=$!
 signoff_step top-bench signoff/nce_top.toml --only lock,design,bench --out build/ci/signoff/top-bench
 signoff_step part-bench signoff/nce_part.toml --only lock,design,bench --out build/ci/signoff/part-bench
 signoff_step top-mutants signoff/nce_top.toml --only mutants --out build/ci/signoff/top-mutants
 signoff_step top-coverage signoff/nce_top.toml --only coverage --out build/ci/signoff/top-coverage
 
 # the flow at full size, as far as it goes, then the early sign-off and the floorplan check of each level
-step part-flow make part
+wait $part_flow
+step part-flow test "$(cat build/ci/part-flow.status)" = 0
+tail -5 build/ci/part-flow.log
 step part-views make abstract-part
+step part-route-drc bash .ci/router_drc.sh part
 step top-flow make top
 signoff_step part-early signoff/nce_part.toml --early build/part/detail_place.def --out build/ci/signoff/part-early
 signoff_step top-early signoff/nce_top.toml --early build/top/detail_place.def --out build/ci/signoff/top-early

@@ -184,3 +184,25 @@ without a finding.
        sender leaves it, the receiver loads its copy without an event. No
        event crosses from aclk to clk.
      - ``events``, ``resets``
+
+A finding made while building the clock tree changed the plan, and is
+recorded in the same form.
+
+.. list-table:: Findings during implementation
+   :header-rows: 1
+   :widths: 7 37 9 29 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-20
+     - The plan hung each SRAM clock pin on the register tree later than the
+       registers that drive its inputs, to cover the macro's 50 ps hold. A
+       later capture edge shortens the time the input data stays stable after
+       it, so the hold check gets worse by the lag instead of better.
+     - medium
+     - The macros are clocked ahead of their input registers, each from its
+       own buffer tapped early on the register tree.
+     - the partition's clock tree stage (hold at the fast corner)

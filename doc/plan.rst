@@ -808,10 +808,14 @@ synthesis.
      - 1% and 2% of 0.63 V
 
 The SRAM views are typical only (218 ps clock to output, 50 ps setup and
-hold), so every timing figure on an SRAM path is an estimate. The SRAM clock
-pins hang on the register tree later than the registers that drive their
-inputs, by enough to cover the 50 ps hold, instead of hold buffers on about
-1,400 macro inputs per partition.
+hold), so every timing figure on an SRAM path is an estimate. Each SRAM
+clock pin takes its own buffer from the register tree, tapped so that the
+macro is clocked ahead of the registers that drive its inputs. The input data
+then stays stable past the macro's edge by the lead plus the register's clock
+to output, which covers the 50 ps hold without hold buffers on about 1,400
+macro inputs per partition. A later macro clock would make that hold worse.
+The lead is taken from the setup of the input paths and given to the read
+paths.
 
 Port budgets
 ------------
