@@ -255,7 +255,7 @@ foreach bterm [$block getBTerms] {
   set domains {}
   set end ""
   while {$net ne "NULL" && $length < 100000} {
-    lassign [chain_next $net 6] kind item
+    lassign [chain_next $net 16] kind item
     if {$kind eq "port"} {
       set end $item
       break

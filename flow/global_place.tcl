@@ -6,6 +6,12 @@ read_sdc constraints/$::env(DESIGN).func.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal M1-$::env(TOP_LAYER)
 
+# pin registers of the top at their pins
+set pin_registers {}
+if {$::env(DESIGN) eq "nce_top"} {
+  source flow/top_pin_registers.tcl
+}
+
 # a first placement to order the scan chains by
 global_placement -density $::env(PLACE_DENSITY)
 source flow/stitch.tcl
@@ -14,4 +20,9 @@ source flow/stitch.tcl
 buffer_ports
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# repair and legalization may size and shift the pin registers
+foreach cell $pin_registers {
+  $cell setPlacementStatus PLACED
+}
 write_db $::env(BUILD)/global_place.odb
