@@ -121,7 +121,8 @@ if {$design eq "nce_part"} {
       if {!($top_row || $bottom_row) || [$inst getOrient] ni {R0 MY}} { lappend bad [$inst getName] }
     } elseif {$master eq "fakeram7_64x256"} {
       lassign [$inst getLocation] x y
-      if {abs($x + [[$inst getMaster] getWidth] - [$core xMax]) > $dbu || [$inst getOrient] ne "R0"} { lappend bad [$inst getName] }
+      # upright or mirrored about x, the pins face west toward the lanes either way
+      if {abs($x + [[$inst getMaster] getWidth] - [$core xMax]) > $dbu || [$inst getOrient] ni {R0 MX}} { lappend bad [$inst getName] }
     }
   }
   result macro_places [expr {[llength $bad] == 0}] "buffers on the south and north sides, store at the east end; [llength $bad] misplaced"

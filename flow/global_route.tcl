@@ -9,16 +9,20 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M1-$::env(TOP_LAYER)
 
-# a few gcell edges near the pin edge stay short by under a track, which the detailed router resolves
-global_route -congestion_report_file $::env(BUILD)/global_route.congestion.rpt -allow_congestion -verbose
+# the route must end without overflow, and the report is written only where some is left
+file delete -force $::env(BUILD)/global_route.congestion.rpt
+global_route -congestion_report_file $::env(BUILD)/global_route.congestion.rpt -verbose
 
-# limits and setup on the routes; hold waits for the extracted wires
+# limits and setup on the routes, twice, since each route moves some nets; hold waits for the extracted wires
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup
-detailed_placement
-check_placement -verbose
-global_route -congestion_report_file $::env(BUILD)/global_route.congestion.rpt -allow_congestion -verbose
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -global_routing
+  repair_timing -setup
+  detailed_placement
+  check_placement -verbose
+  global_route -congestion_report_file $::env(BUILD)/global_route.congestion.rpt -verbose
+}
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1

@@ -43,13 +43,43 @@ foreach {row y} [list $pilot $core_y0 $estimate [expr {$core_y1 - $buffer_height
 }
 
 # bundle store at the far end of the middle band, pins toward the lanes
+# the lower macro is mirrored, so that both read ports meet at the middle and the sparse address and control
+# pins face the corners beside the buffer rows, where the logic of the corner areas leaves
 set store_width 33.25
 set store_height 46.8
 set store [macros fakeram7_64x256 $::env(STORE_MACROS)]
 set middle [expr {($core_y0 + $core_y1) / 2}]
 set x [expr {$core_x1 - $store_width}]
-place_macro -macro_name [lindex $store 0] -location [list $x [expr {$middle - $store_height}]] -orientation R0
-place_macro -macro_name [lindex $store 1] -location [list $x $middle] -orientation R0
+place_macro -macro_name [lindex $store 0] -location [list $x [expr {$middle - $store_height}]] -orientation MX
+
+# the pin grid sets a mirrored macro 24 nm off that of an upright one, so the two cannot abut; they stand
+# apart by the M4 spacing to wide metal instead
+set store_spacing 0.072
+set lower [[$block findInst [lindex $store 0]] getBBox]
+place_macro -macro_name [lindex $store 1] -location [list $x [expr {double([$lower yMax]) / $dbu + $store_spacing}]] \
+  -orientation R0
+
+# store pin fan-out
+# the two read ports put 512 pins on consecutive M4 tracks at the middle of the store's edge, so the rows end
+# 10 um short of it, which leaves about 270 M3 and 200 M5 tracks free of cells and rails for them to turn on
+set fanout_clear 10.0
+set store_y0 [expr {double([$lower yMin]) / $dbu}]
+set upper [[$block findInst [lindex $store 1]] getBBox]
+set store_y1 [expr {double([$upper yMax]) / $dbu}]
+set row_end [expr {int(round(($x - $fanout_clear) * $dbu))}]
+set halo [expr {int(round(0.54 * $dbu))}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $store_y0 * $dbu - $halo || [$box yMin] >= $store_y1 * $dbu + $halo} continue
+  if {[$box xMax] <= $row_end} continue
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set sites [expr {($row_end - [$box xMin]) / $site_width}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site [$box xMin] [$box yMin] $orient HORIZONTAL $sites $site_width
+}
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
