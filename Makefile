@@ -224,3 +224,9 @@ reset-sim: $(VERIF)/cells.v
 ci:
 	bash .ci/checks.sh
 .PHONY: ci
+
+# the README's picture of the routed partition
+runs/part_routed.png: build/part/final.def flow/picture.tcl
+	$(call level_env,part) PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > build/part/picture.log 2>&1
+picture: runs/part_routed.png
+.PHONY: picture

@@ -46,16 +46,18 @@ tail -5 build/ci/part-flow.log
 step part-views make abstract-part
 step part-route-drc bash .ci/router_drc.sh part
 step top-flow make top
+step power-views make power-views
 signoff_step part-early signoff/nce_part.toml --early build/part/detail_place.def --out build/ci/signoff/part-early
 signoff_step top-early signoff/nce_top.toml --early build/top/detail_place.def --out build/ci/signoff/top-early
 step part-floorplan make check-part
 step top-floorplan make check-top
 
-# the last netlist of each level against the RTL, scan shift through every chain, and the reset
+# the last netlist of each level against the RTL (the partition's filled database, the top's placed
+# one), scan shift through every chain, and the reset
 step reset-sim make reset-sim
-step part-scan-sim make scan-sim-part
+step part-scan-sim make scan-sim-part VERIF_STAGE=fill
 step top-scan-sim make scan-sim-top
-step part-equiv make equiv-part
+step part-equiv make equiv-part VERIF_STAGE=fill
 step top-equiv make equiv-top
 
 echo "ci: $passed passed, $failed failed"

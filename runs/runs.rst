@@ -1,0 +1,114 @@
+Runs
+====
+
+Each row is one run of the flow at full size. Slack is setup at the slow corner, worst over the path
+groups; placed stages use placement parasitics and ideal clocks, routed ones are sign-off's figures.
+Area is the standard-cell area without taps, fill and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - Router DRC
+     - Cell area (um2)
+     - Record
+   * - ``5710844``
+     - partition
+     - placed
+     - +18.0
+     - 0
+     - -
+     - -
+     - -
+     - 10,112
+     - trial_placement
+   * - ``5710844``
+     - top
+     - placed
+     - -75.5
+     - not recorded
+     - -
+     - -
+     - -
+     - 9,446
+     - trial_placement
+   * - ``3991be7``
+     - partition
+     - placed
+     - -12.2
+     - -82.1
+     - -
+     - -
+     - -
+     - 10,127
+     - trial_placement
+   * - ``3991be7``
+     - top
+     - placed
+     - -62.9
+     - -961.2
+     - -
+     - -
+     - -
+     - 9,748
+     - trial_placement
+   * - ``7bd3aaa``
+     - partition
+     - placed
+     - -12.2
+     - -82.1
+     - -
+     - -
+     - -
+     - 10,127
+     - mutants_coverage (same CI run)
+   * - ``7bd3aaa``
+     - top
+     - placed
+     - -115.4
+     - -2,246.6
+     - -
+     - -
+     - -
+     - 10,270
+     - top_pin_registers
+   * - ``34f1f39``, RTL of ``5710844``
+     - partition
+     - filled, GDS
+     - -124.7
+     - -2,525
+     - no violation
+     - 15 to 32 edges
+     - 2,896
+     - not recorded
+     - partition_first_route
+   * - ``df4a701``, RTL of ``62364bf``
+     - partition
+     - filled, GDS
+     - +5.9 (FF +89.9)
+     - 0
+     - +19.3 (FF +7.0)
+     - 0
+     - 0
+     - 10,881
+     - partition_route
+   * - ``df4a701``
+     - top
+     - placed
+     - -25.8
+     - -93.9
+     - -
+     - -
+     - -
+     - 9,892
+     - top_pin_registers
+
+The rows of ``7bd3aaa`` and ``df4a701`` come from clean checkouts run as CI runs them
+(``bash .ci/run``); the partition's routed figures of ``df4a701`` are the flow's own report on
+extracted wires at SS and FF, which the CI run reproduced exactly.

@@ -12,40 +12,51 @@ four copies of the hardened partition `nce_part`, 60 SRAM macros in all. The spe
 doc/plan.rst (design, floorplan, clocking, budgets and sizes) with doc/interface.rst (ports,
 registers and the outcome wherever requests meet); doc/design_review.rst holds the review table.
 
-![Placed top level](runs/top_placed.png)
+![Routed partition](runs/part_routed.png)
+
+The picture shows the routed partition (`make picture`): the pilot and estimate buffers as rows of
+macros along the south and north sides, the lanes between them, and the bundle store at the east end,
+with the pins on the west edge that faces the spine.
 
 ## Targets and results
 
-Figures come from the runs named in each row; runs/runs.rst lists every run and its commit.
+Each row names the run that gave its figure; runs/runs.rst lists the runs with their commits.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Estimate pass, 414 beats at 273 RB | at most 416 cycles | 414 cycles | bench, commit e0eeaa3 |
-| Testbench, twelve runs | all pass | 12 of 12 pass | bench, commit e0eeaa3 |
-| Line and branch coverage | at least 90% | 99.9% and 99.3% | coverage, commit e0eeaa3 |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | mutants, commit e0eeaa3 |
-| Partition cells (L = 2) | estimate 66,000 | 72,694 | runs/trial_synthesis.rst |
-| Spine cells | estimate 30,000 | 57,316 | runs/trial_synthesis.rst |
-| Placed setup slack, slow corner, partition | within 37 ps of 741 ps | see runs/runs.rst | placement |
-| Placed setup slack, slow corner, top | within 37 ps of 741 ps | see runs/runs.rst | placement |
-| Partition utilization at the floorplan | 62% | see runs/runs.rst | placement |
-| Channel between partitions | at most 12 um | 10.75 um | floorplan check |
-| SLVT share | at most 28% a level | see runs/runs.rst | placement |
-| Latency, south pins to the farthest partition's input register | at most 4 cycles | 4 registers | floorplan check |
-| Setup and hold at SS and FF with extracted parasitics, both modes | no violation | not signed off | - |
-| Static IR drop | 1% partition, 2% top | not run | - |
+| Estimate pass, 414 beats at 273 RB | at most 416 cycles | 414 cycles | CI run, commit df4a701 |
+| Testbench, twelve runs | all pass | 12 of 12 pass | CI run, commit df4a701 |
+| Line and branch coverage | at least 90% | 99.9% and 99.3% | CI run, commit df4a701 |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | CI run, commit df4a701 |
+| Partition cells (L = 2) | estimate 66,000 | 72,694 | trial synthesis, commit e0eeaa3 |
+| Spine cells | estimate 30,000 | 57,316 | trial synthesis, commit e0eeaa3 |
+| Placed setup slack, slow corner, partition | no worse than -37 ps | +17.0 ps, TNS 0 | CI run, commit df4a701 |
+| Placed setup slack, slow corner, top | no worse than -37 ps | -25.8 ps, TNS -93.9 ps | CI run, commit df4a701 |
+| Partition utilization | 62% at the floorplan | 61.8% floorplan, 62.6% placed, 64.3% routed | CI run, commit df4a701 |
+| Partition routing | no overflow, no router violation | 0 overflow, 0 violations, 0 opens | CI run, commit df4a701 |
+| Partition setup and hold, extracted, SS and FF | no violation | SS +5.9 / +19.3 ps, FF +89.9 / +7.0 ps (flow's own report) | CI run, commit df4a701 |
+| Channel between partitions | at most 12 um | 10.75 um | CI run, commit df4a701 |
+| SLVT share | at most 28% a level | 8.7% partition, 4.4% top (placed) | CI run, commit df4a701 |
+| Latency, south pins to the farthest partition's input register | at most 4 cycles | 4 registers | CI run, commit df4a701 |
+| Sign-off in every mode at SS and FF with extracted parasitics | SIGNOFF PASS at both levels | not signed off | - |
+| Static IR drop | 1% partition, 2% top | estimate only, fed at the wrong points | - |
 | DRC and LVS | clean | not run | - |
 
 ## What is closed and what is open
 
 Closed: the RTL of both levels at full size, the reference model and the self-checking testbench
 (all twelve runs, the throughput goal, coverage and the mutation bars), trial synthesis with L set to
-2, and both levels placed at full size with scan flops, clock gates and stitched chains.
+2, both levels placed at full size with scan flops, clock gates and stitched chains and within the
+placed timing target, and the partition's clock tree, routing, fill and GDS, clean of router
+violations and meeting setup and hold on extracted wires in the flow's own report. The equivalence
+proof of each level's last netlist, a scan shift through every chain, a four-state reset simulation and
+the floorplan and scan check run in CI.
 
-Open: clock trees, routing, GDS and the full sign-off run at either level; the equivalence proof, scan
-shift simulation and four-state reset simulation; power and static IR drop; flat timing across the
-hierarchy. Five surviving mutants still need better tests. The design is not signed off; signoff/pending
-lists the known misses.
+Open: the top's clock tree, routing and GDS; the partition's views from the routed database into the
+top; the full sign-off run at either level (signoff/pending lists nothing yet, because no whole run has
+been made); power and static IR drop with feed points at the top's landings and at bumps; flat timing
+across the hierarchy; DRC and LVS; RTL freeze. Three surviving mutants have no test, for the reasons in
+runs/mutants_coverage.rst. The design is not signed off.
 
 ## Building and testing
 
@@ -53,10 +64,13 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the reference model's self-checks, the sign-off command's lock, design, bench, coverage and
-mutation checks, the flow of both levels at full size, the early sign-off of each placed level and the
-floorplan and scan check. Single steps: `make part`, `make top` (synthesis to a placed database under
-build/), `make check-part`, `make check-top`, `make early-part`, `make early-top`.
+It runs the reference model's self-checks; the sign-off command's lock, design, bench, coverage and
+mutation checks; the partition's flow to GDS beside them; the top's flow to placement; the early
+sign-off of each placed level; the floorplan and scan check; the router violation count; the reset and
+scan shift simulations and the equivalence proofs. A clean run takes about 40 minutes on 15 cores.
+Single steps: `make part` (synthesis to GDS under build/part), `make top` (synthesis to placement under
+build/top), `make check-part`, `make check-top`, `make early-part`, `make early-top`, `make equiv-part`,
+`make equiv-top`, `make scan-sim-part`, `make scan-sim-top`, `make reset-sim`.
 
 The project needs the installed sign-off command `signoff` (its checks are configured in signoff/),
 OpenROAD, Verilator, KLayout and Python 3 with pytest. Synthesis, the layout tool, the simulator and the
@@ -73,6 +87,7 @@ each step. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | tb/, tests/cases/ | top-level testbench and its generated cases, with their generator |
 | constraints/ | SDC by level and mode (func, shift) |
 | flow/ | layout stages and checks, in OpenROAD commands |
+| verif/ | equivalence, scan shift and reset simulation scripts |
 | tools/ | tool-specific scripts and notes |
 | signoff/ | sign-off configurations, the specification's locked limits and the pending list |
 | designs/ | design descriptions of both levels |
