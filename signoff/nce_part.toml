@@ -53,3 +53,9 @@ output_ns = [0.0, 2.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# the index fields reach every partition whole, as the spine forwards them
+[[allow]]
+what = "unread_input"
+names = ["grid_index[0]", "est_index[0]", "est_index[2]", "est_index[12]", "est_index[13]", "est_index[14]", "est_index[15]", "est_index[16]", "est_index[17]", "est_index[18]", "est_index[19]", "est_index[20]", "est_index[21]", "est_index[22]", "est_index[23]", "cfg_drain_ctx[0]", "cfg_drain_ctx[1]"]
+reason = "The spine orders the passes by the end-of-slot flags and by the slot and symbol of each estimate beat. The estimate bus has no slot-first flag, and the drain settings already name their context. Both levels keep one index layout."
