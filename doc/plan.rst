@@ -599,10 +599,16 @@ becomes 830 cycles.
      - 132,000
      - 60,000
      -
-   * - first synthesis
-     - to be recorded
-     - to be recorded
-     - to be recorded
+   * - first synthesis, every module kept
+     - 72,694
+     - 57,316
+     - L = 2
+
+The partition comes within 10% of its estimate and well inside the fit of
+one level, and L = 1 would take it about 24% under the estimate at half the
+throughput, so L stays at 2. The spine is larger than its estimate, mostly
+because smoothing takes 16 products a cycle and keeps a seven-bundle output
+buffer, and stays inside its ceiling.
 
 Clocks, resets and modes
 ------------------------
@@ -702,8 +708,17 @@ channel, and each row is set back from the pin edge by a band in which the
 pin wires turn. The lanes and regeneration fill the middle band between the
 rows. The bundle store stands at the far end of the middle band with its pins
 facing the lanes, and bias correction sits between the store and the output
-pins. The outline is sized from these channels and bands at the trial
-floorplan.
+pins. The lower store macro is mirrored about x, so that the two read ports,
+each 256 pins on consecutive M4 tracks, meet at the middle of the band and the
+corners beside the buffer rows face only the address and control pins. Rows
+end 10 um short of the store, which leaves free M3 and M5 tracks for the data
+pins to turn on. The outline is sized from these channels and bands at the
+trial floorplan.
+
+At the top, every south pin's spare and head registers and the multiplexer
+between them are placed in the base at the pin's own position, so that the
+input budgets are spent on the short path from the pin and the path to the
+column takes a whole cycle.
 
 Signal routing uses M1 to M5 in the partitions and M1 to M7 at the top, which
 crosses the partitions on M6 and M7. The top's power grid is on M8 and M9. A
@@ -765,8 +780,9 @@ synthesis.
      - 11,540 um2
      - 12 x 16.72 x 42.0 um and 2 x 33.25 x 46.8 um
    * - partition outline
-     - about 185 um square
-     - (11,540 + 9,500 um2 of cells) / 0.62
+     - about 185 um square, 185.6 x 192.2 um as built
+     - (11,540 + 9,500 um2 of cells) / 0.62; as built, the two buffer rows
+       and the store stack set the height and 62% sets the width
    * - partition middle band
      - about 101 um tall
      - 185 um less two 42 um buffer rows, holds the 93.6 um bundle store
@@ -775,7 +791,7 @@ synthesis.
      - 100.3 um of macros
      - 6 x 16.72 um, plus the shared channels and the pin band
    * - die
-     - about 430 x 410 um
+     - about 430 x 410 um, 428.7 x 415.8 um as built
      - two 185 um partitions and a 50 um column across, a 20 um base, two
        partitions and a 12 um channel up, plus the core margin
    * - top pins
