@@ -45,18 +45,27 @@ Each row names the run that gave its figure; runs/runs.rst lists the runs with t
 ## What is closed and what is open
 
 Closed: the RTL of both levels at full size, the reference model and the self-checking testbench
-(all twelve runs, the throughput goal, coverage and the mutation bars), trial synthesis with L set to
-2, both levels placed at full size with scan flops, clock gates and stitched chains and within the
-placed timing target, and the partition's clock tree, routing, fill and GDS, clean of router
-violations and meeting setup and hold on extracted wires in the flow's own report. The equivalence
-proof of each level's last netlist, a scan shift through every chain, a four-state reset simulation and
-the floorplan and scan check run in CI.
+(all twelve runs, the throughput goal, coverage and the mutation bars); trial synthesis with L set to
+2; both levels placed at full size with scan flops, clock gates and stitched chains, within the
+placed timing target; the partition's clock tree, routing, fill and GDS, with no router violation and
+setup and hold met on extracted wires in the flow's own report. The equivalence proof of each level's
+last netlist, a scan shift through every chain, a four-state reset simulation and the floorplan and
+scan check run in CI.
 
-Open: the top's clock tree, routing and GDS; the partition's views from the routed database into the
-top; the full sign-off run at either level (signoff/pending lists nothing yet, because no whole run has
-been made); power and static IR drop with feed points at the top's landings and at bumps; flat timing
-across the hierarchy; DRC and LVS; RTL freeze. Three surviving mutants have no test, for the reasons in
-runs/mutants_coverage.rst. The design is not signed off.
+Sign-off on the routed partition (`signoff run signoff/nce_part.toml --only timing,layout,logic` on
+commit df4a701, runs/partition_route.rst) passed setup in every mode and corner, slew, capacitance and
+fanout, parasitics, equivalence, rtl, crossings, macros, grid, placement, routing, power and IR, and
+missed hold at FF by 0.37 ps on six input ports of the estimate bus. That miss stands in
+signoff/pending. Its IR figure is an estimate, since the partition was fed over all its M5 straps and
+not at the top's landing points.
+
+Open: the hold miss above; the top's clock tree, routing and GDS and the assembled GDS; a whole
+sign-off run at either level, with DRC and LVS; power and static IR drop fed at the top's landings and
+at bumps; flat timing across the hierarchy; RTL freeze. Three surviving mutants have no test, for the
+reasons in runs/mutants_coverage.rst. The design is not signed off.
+
+CI runs the flow at full size through detailed routing for the partition and through placement for
+the top, whose routing stages are not yet proven.
 
 ## Building and testing
 
@@ -67,7 +76,7 @@ The test command, which CI runs, is
 It runs the reference model's self-checks; the sign-off command's lock, design, bench, coverage and
 mutation checks; the partition's flow to GDS beside them; the top's flow to placement; the early
 sign-off of each placed level; the floorplan and scan check; the router violation count; the reset and
-scan shift simulations and the equivalence proofs. A clean run takes about 40 minutes on 15 cores.
+scan shift simulations and the equivalence proofs. A clean run took 27 minutes on 15 cores (commit e31391b).
 Single steps: `make part` (synthesis to GDS under build/part), `make top` (synthesis to placement under
 build/top), `make check-part`, `make check-top`, `make early-part`, `make early-top`, `make equiv-part`,
 `make equiv-top`, `make scan-sim-part`, `make scan-sim-top`, `make reset-sim`.
