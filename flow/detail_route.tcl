@@ -14,7 +14,8 @@ detailed_route -output_drc $::env(BUILD)/detail_route.drc.rpt -bottom_routing_la
   -top_routing_layer $::env(TOP_LAYER) -verbose 1
 
 # setup and hold on the extracted wires
-repair_after_route 5 $platform/rcx_patterns.rules
+# sign-off's extraction read input hold 7 ps below the flow's at FF, so hold repair aims 12 ps above zero
+repair_after_route 12 $platform/rcx_patterns.rules
 detailed_route -check_only -output_drc $::env(BUILD)/detail_route.drc.rpt
 puts "router violations: [regexp -all {violation type} [read [open $::env(BUILD)/detail_route.drc.rpt]]]"
 check_routed_wiring

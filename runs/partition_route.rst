@@ -54,15 +54,42 @@ the CI run of ``df4a701`` in a clean checkout reproduced them exactly.
 Sign-off on the routed partition
 --------------------------------
 
-``signoff run signoff/nce_part.toml --only timing,layout,logic`` on this database passed setup in every
-mode and corner, slew, capacitance and fanout, parasitics, equivalence, rtl, crossings, macros, grid
-and placement. It reported a hold miss of 0.37 ps at FF on six input ports of the estimate bus, in both
-modes, where the flow's own extraction read +7.0 ps::
+``signoff run signoff/nce_part.toml --only timing,layout,logic`` on this database (54 minutes, most of
+it in the timing sessions) ended ``SIGNOFF FAIL``: 17 checks passed, structure and slack failed, frozen
+and antenna were not applicable, and the rest were not in the run. It passed size, crossings, grid,
+equiv, placement, macros, parasitics, electrical, corners, rtl, routing, power, ir, exceptions,
+constrained, clocks and sdc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, func, SS / TT / FF
+     - +26.6 / +71.1 / +95.7 ps
+   * - hold slack, func, SS / TT / FF
+     - +5.0 / +3.7 / -0.4 ps
+   * - clock latency at SS, skew, clock slew at TT
+     - 309 ps, 54 ps, 33 ps
+   * - power at TT, of it the memories
+     - 64.8 mW, 43.9 mW (estimate: typical-only memory views)
+   * - static IR drop
+     - 0.68%, 4.8 mV (estimate: fed over every M5 strap, not at the top's landings)
+   * - utilization, wire length
+     - 64.3%, 553 mm
+
+The two failures, in sign-off's words::
 
     FAIL  slack        34 of 36 items passed
             fail hold/func/FF: -0.000366 ns (at least 0), est_data[36] to u_est_fifo.in_data_q[49]$_DFF_P_/D;
             6 of 39111 endpoints miss, by 0.000931 ns in all
+    FAIL  structure    5 of 6 items passed
+            fail unread_input: 17 unread inputs not listed under [[allow]] what = "unread_input":
+            cfg_drain_ctx[0], cfg_drain_ctx[1], est_index[0], est_index[12], est_index[13] and 12 more
 
-and 17 input bits that the partition does not read (``cfg_drain_ctx`` and index fields such as
-``est_index[0]``), which need their reason under ``[[allow]]``. The rest of that run is in
-signoff/pending.
+The unread inputs are index bits that the partition has no use for (the end-of-slot flags, the
+estimate's slot-first bit, slot and symbol, and the drain's context), and commit ``a9ae6ba`` lists
+them under ``[[allow]]`` with that reason. The hold miss is on six paths from the estimate bus's input
+ports to the input FIFO's port registers, where the flow's own extraction read +7.0 ps, so sign-off's
+extraction reads about 7 ps less hold there. The hold margin of the routed repair was raised from 5 to
+12 ps to cover that difference.
