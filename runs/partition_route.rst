@@ -93,3 +93,9 @@ them under ``[[allow]]`` with that reason. The hold miss is on six paths from th
 ports to the input FIFO's port registers, where the flow's own extraction read +7.0 ps, so sign-off's
 extraction reads about 7 ps less hold there. The hold margin of the routed repair was raised from 5 to
 12 ps to cover that difference.
+
+After the margin change (commit ``ec34ca4``) the partition was routed again with no router violation,
+and the flow's own FF hold read +9.7 ps. Sign-off's slack and structure checks on that database
+(``--only slack,structure``) passed every mode and corner: setup +26.2 ps at SS, hold +18.0 ps at SS,
++12.7 ps at TT and +6.3 ps at FF, and the unread inputs with their reason. The two pending rows were
+then removed.

@@ -108,6 +108,16 @@ Area is the standard-cell area without taps, fill and macros.
      - -
      - 9,892
      - top_pin_registers
+   * - ``ec34ca4``, RTL of ``62364bf``
+     - partition
+     - filled, GDS
+     - +26.2 (sign-off, SS)
+     - 0
+     - +6.3 (sign-off, FF)
+     - 0
+     - 0
+     - 10,881
+     - partition_route
 
 The rows of ``7bd3aaa`` and ``df4a701`` come from clean checkouts run as CI runs them
 (``bash .ci/run``); the partition's routed figures of ``df4a701`` are the flow's own report on

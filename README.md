@@ -34,7 +34,7 @@ Each row names the run that gave its figure; runs/runs.rst lists the runs with t
 | Placed setup slack, slow corner, top | no worse than -37 ps | -25.8 ps, TNS -93.9 ps | CI run, commit df4a701 |
 | Partition utilization | 62% at the floorplan | 61.8% floorplan, 62.6% placed, 64.3% routed | CI run, commit df4a701 |
 | Partition routing | no overflow, no router violation | 0 overflow, 0 violations, 0 opens | CI run, commit df4a701 |
-| Partition setup and hold, extracted, SS and FF | no violation | SS +5.9 / +19.3 ps, FF +89.9 / +7.0 ps (flow's own report) | CI run, commit df4a701 |
+| Partition setup and hold, extracted, every mode, SS, TT and FF | no violation | setup +26.2 ps (SS), hold +6.3 ps (FF) | sign-off slack check, commit ec34ca4 |
 | Channel between partitions | at most 12 um | 10.75 um | CI run, commit df4a701 |
 | SLVT share | at most 28% a level | 8.7% partition, 4.4% top (placed) | CI run, commit df4a701 |
 | Latency, south pins to the farthest partition's input register | at most 4 cycles | 4 registers | CI run, commit df4a701 |
@@ -54,12 +54,14 @@ scan check run in CI.
 
 Sign-off on the routed partition (`signoff run signoff/nce_part.toml --only timing,layout,logic` on
 commit df4a701, runs/partition_route.rst) passed setup in every mode and corner, slew, capacitance and
-fanout, parasitics, equivalence, rtl, crossings, macros, grid, placement, routing, power and IR, and
-missed hold at FF by 0.37 ps on six input ports of the estimate bus. That miss stands in
-signoff/pending. Its IR figure is an estimate, since the partition was fed over all its M5 straps and
-not at the top's landing points.
+fanout, parasitics, equivalence, rtl, crossings, macros, grid, placement, routing, power, IR, clocks,
+sdc, constrained and exceptions. It missed hold at FF by 0.37 ps on six input ports and found 17
+unlisted unread index bits. After a 12 ps hold margin in the routed repair and an `[[allow]]` entry
+for those bits (commit ec34ca4), its slack and structure checks pass: setup +26.2 ps at SS, hold
++6.3 ps at FF. The IR figure (0.68%) is an estimate, since the partition was fed over all its M5
+straps and not at the top's landing points.
 
-Open: the hold miss above; the top's clock tree, routing and GDS and the assembled GDS; a whole
+Open: the top's clock tree, routing and GDS and the assembled GDS; a whole
 sign-off run at either level, with DRC and LVS; power and static IR drop fed at the top's landings and
 at bumps; flat timing across the hierarchy; RTL freeze. Three surviving mutants have no test, for the
 reasons in runs/mutants_coverage.rst. The design is not signed off.
