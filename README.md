@@ -100,7 +100,7 @@ each step. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | flow/ | layout stages and checks, in OpenROAD commands |
 | verif/ | equivalence, scan shift and reset simulation scripts |
 | tools/ | tool-specific scripts and notes |
-| signoff/ | sign-off configurations, the specification's locked limits and the pending list |
+| signoff/ | sign-off configurations and the specification's locked limits |
 | designs/ | design descriptions of both levels |
 | doc/ | specification, interface and review table |
 | runs/ | run table and records |
