@@ -34,6 +34,10 @@ set boxes {}
 if {[info exists ::env(BLACK_BOXES)]} {
   foreach box $::env(BLACK_BOXES) { lappend boxes -blackbox $box }
 }
+# every module kept, for the cell count of each unit
+if {[info exists ::env(KEEP_HIERARCHY)]} {
+  set_keep_hierarchy -all
+}
 read_rtl -top $top {*}$boxes {*}$sources
 
 read_sdc -read_dir /opt/signoff $sdc
@@ -44,3 +48,6 @@ report_cell_usage -flat > $out/synth.cells.rpt
 report_design_area > $out/synth.area.rpt
 report_checks -path_count 5 -group_path_count 2 > $out/synth.timing.rpt
 report_wns > $out/synth.wns.rpt
+if {[info exists ::env(KEEP_HIERARCHY)]} {
+  report_cell_usage > $out/units.rpt
+}
