@@ -2,8 +2,9 @@ Trial synthesis and the choice of L
 ===================================
 
 The first synthesis at full size, at the slow corner with the 741 ps clock, sets L. Each level was
-synthesized with every module kept (``tools/unit_count.tcl``, the synthesis script with the hierarchy
-kept) on the RTL of commit ``e0eeaa3``. The flat synthesis of the flow gives about 4% fewer cells,
+synthesized with every module kept (the flow's synthesis script with ``KEEP_HIERARCHY`` set, which
+also writes the count of each module; a separate copy of the script did the same at the time) on the
+RTL of commit ``e0eeaa3``. The flat synthesis of the flow gives about 4% fewer cells,
 because it shares logic across module borders.
 
 .. list-table:: Cells by unit, partition (L = 2)
