@@ -39,7 +39,7 @@ Each row names the run that gave its figure; runs/runs.rst lists the runs with t
 | SLVT share | at most 28% a level | 8.7% partition, 4.4% top (placed) | CI run, commit df4a701 |
 | Latency, south pins to the farthest partition's input register | at most 4 cycles | 4 registers | CI run, commit df4a701 |
 | Sign-off in every mode at SS and FF with extracted parasitics | SIGNOFF PASS at both levels | not signed off | - |
-| Static IR drop | 1% partition, 2% top | estimate only, fed at the wrong points | - |
+| Static IR drop | 1% partition, 2% top | partition 0.68% (estimate, fed over every M5 strap rather than at the top's landings); top not run | sign-off ir check, commit df4a701 |
 | DRC and LVS | clean | not run | - |
 
 ## What is closed and what is open
@@ -61,8 +61,8 @@ for those bits (commit ec34ca4), its slack and structure checks pass: setup +26.
 +6.3 ps at FF. The IR figure (0.68%) is an estimate, since the partition was fed over all its M5
 straps and not at the top's landing points.
 
-Open: the top's clock tree, routing and GDS and the assembled GDS; a whole
-sign-off run at either level, with DRC and LVS; power and static IR drop fed at the top's landings and
+Open: the top's clock tree, routing and GDS and the assembled GDS; a whole sign-off run at either
+level, with DRC and LVS; power and static IR drop fed at the top's landings and
 at bumps; flat timing across the hierarchy; RTL freeze. Three surviving mutants have no test, for the
 reasons in runs/mutants_coverage.rst. The design is not signed off.
 
