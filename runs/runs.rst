@@ -118,7 +118,27 @@ Area is the standard-cell area without taps, fill and macros.
      - 0
      - 10,881
      - partition_route
+   * - ``c690772``
+     - partition
+     - filled, GDS
+     - +5.9 (FF +89.9)
+     - 0
+     - +28.9 (FF +9.7)
+     - 0
+     - 0
+     - 10,906
+     - partition_route
+   * - ``c690772``
+     - top
+     - placed
+     - +17.4
+     - 0
+     - -
+     - -
+     - -
+     - 9,934
+     - top_pin_registers
 
-The rows of ``7bd3aaa`` and ``df4a701`` come from clean checkouts run as CI runs them
-(``bash .ci/run``); the partition's routed figures of ``df4a701`` are the flow's own report on
-extracted wires at SS and FF, which the CI run reproduced exactly.
+The rows of ``7bd3aaa``, ``df4a701`` and ``c690772`` come from clean checkouts run as CI runs them
+(``bash .ci/run``); the partition's routed figures of ``df4a701`` and ``c690772`` are the flow's own report on
+extracted wires at SS and FF; the row of ``ec34ca4`` is sign-off's slack check.

@@ -24,20 +24,20 @@ Each row names the run that gave its figure; runs/runs.rst lists the runs with t
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Estimate pass, 414 beats at 273 RB | at most 416 cycles | 414 cycles | CI run, commit df4a701 |
-| Testbench, twelve runs | all pass | 12 of 12 pass | CI run, commit df4a701 |
-| Line and branch coverage | at least 90% | 99.9% and 99.3% | CI run, commit df4a701 |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | CI run, commit df4a701 |
+| Estimate pass, 414 beats at 273 RB | at most 416 cycles | 414 cycles | CI run, commit c690772 |
+| Testbench, twelve runs | all pass | 12 of 12 pass | CI run, commit c690772 |
+| Line and branch coverage | at least 90% | 99.9% and 99.3% | CI run, commit c690772 |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | CI run, commit c690772 |
 | Partition cells (L = 2) | estimate 66,000 | 72,694 | trial synthesis, commit e0eeaa3 |
 | Spine cells | estimate 30,000 | 57,316 | trial synthesis, commit e0eeaa3 |
-| Placed setup slack, slow corner, partition | no worse than -37 ps | +17.0 ps, TNS 0 | CI run, commit df4a701 |
-| Placed setup slack, slow corner, top | no worse than -37 ps | -25.8 ps, TNS -93.9 ps | CI run, commit df4a701 |
-| Partition utilization | 62% at the floorplan | 61.8% floorplan, 62.6% placed, 64.3% routed | CI run, commit df4a701 |
-| Partition routing | no overflow, no router violation | 0 overflow, 0 violations, 0 opens | CI run, commit df4a701 |
+| Placed setup slack, slow corner, partition | no worse than -37 ps | +17.0 ps, TNS 0 | CI run, commit c690772 |
+| Placed setup slack, slow corner, top | no worse than -37 ps | +17.4 ps, TNS 0 | CI run, commit c690772 |
+| Partition utilization | 62% at the floorplan | 61.8% floorplan, 62.6% placed, 64.4% routed | CI run, commit c690772 |
+| Partition routing | no overflow, no router violation | 0 overflow, 0 violations, 0 opens | CI run, commit c690772 |
 | Partition setup and hold, extracted, every mode, SS, TT and FF | no violation | setup +26.2 ps (SS), hold +6.3 ps (FF) | sign-off slack check, commit ec34ca4 |
-| Channel between partitions | at most 12 um | 10.75 um | CI run, commit df4a701 |
-| SLVT share | at most 28% a level | 8.7% partition, 4.4% top (placed) | CI run, commit df4a701 |
-| Latency, south pins to the farthest partition's input register | at most 4 cycles | 4 registers | CI run, commit df4a701 |
+| Channel between partitions | at most 12 um | 10.75 um | CI run, commit c690772 |
+| SLVT share | at most 28% a level | 8.7% partition, 5.0% top (placed) | CI run, commit c690772 |
+| Latency, south pins to the farthest partition's input register | at most 4 cycles | 4 registers | CI run, commit c690772 |
 | Sign-off in every mode at SS and FF with extracted parasitics | SIGNOFF PASS at both levels | not signed off | - |
 | Static IR drop | 1% partition, 2% top | partition 0.68% (estimate, fed over every M5 strap rather than at the top's landings); top not run | sign-off ir check, commit df4a701 |
 | DRC and LVS | clean | not run | - |
@@ -78,7 +78,7 @@ The test command, which CI runs, is
 It runs the reference model's self-checks; the sign-off command's lock, design, bench, coverage and
 mutation checks; the partition's flow to GDS beside them; the top's flow to placement; the early
 sign-off of each placed level; the floorplan and scan check; the router violation count; the reset and
-scan shift simulations and the equivalence proofs. A clean run took 27 minutes on 15 cores (commit e31391b).
+scan shift simulations and the equivalence proofs. A clean run took 27 minutes on 15 cores (commit e31391b) and about 30 with other work beside it (commit c690772).
 Single steps: `make part` (synthesis to GDS under build/part), `make top` (synthesis to placement under
 build/top), `make check-part`, `make check-top`, `make early-part`, `make early-top`, `make equiv-part`,
 `make equiv-top`, `make scan-sim-part`, `make scan-sim-top`, `make reset-sim`.
