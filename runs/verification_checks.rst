@@ -3,7 +3,7 @@ Equivalence, scan shift and reset simulation
 
 The project's own verification steps (``make equiv-part``, ``equiv-top``, ``scan-sim-part``,
 ``scan-sim-top``, ``reset-sim``) were first run on the placed databases of the RTL of commit
-``5710844`` and on the RTL of commit ``2133595``.
+``5710844``, and the reset simulation on the RTL of commit ``e0eeaa3``.
 
 .. list-table::
    :header-rows: 1
