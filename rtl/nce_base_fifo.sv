@@ -20,6 +20,8 @@ module nce_base_fifo #(
   logic push;
   logic head_load;
   logic spare_load;
+  logic head_open;
+  logic spare_open;
   logic head_clk;
   logic spare_clk;
 
@@ -52,16 +54,21 @@ module nce_base_fifo #(
   end
 
   // data banks
+  // a bank takes the pins whenever it is free, beat or not, so that no input port reaches a clock gate;
+  // the valid flags mark the loads that hold a beat
+  assign head_open = !head_valid || out_pop;
+  assign spare_open = head_valid && !spare_valid && !out_pop;
+
   nce_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_load || !reset_n),
+    .enable      (head_open || !reset_n),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
 
   nce_clock_gate u_spare_gate (
     .clk         (clk),
-    .enable      (spare_load || !reset_n),
+    .enable      (spare_open || !reset_n),
     .test_enable (scan_en),
     .gated_clk   (spare_clk)
   );
