@@ -32,5 +32,6 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 # scan enable
 # scan_en changes only while the tester holds the clocks between shift and capture, so its paths to the scan
 # flops and clock gates get two cycles
+# the scan shift simulation asserts this protocol
 set_multicycle_path 2 -setup -from [get_ports scan_en]
 set_multicycle_path 1 -hold -from [get_ports scan_en]

@@ -75,13 +75,16 @@ set_output_delay {*}$register_file -min 0 [get_ports {scan_out[19]}]
 # scan enable
 # scan_en changes only while the tester holds the clocks between shift and capture, so its paths to the scan
 # flops and clock gates get two cycles of the capturing clock, which is aclk in the register file
+# the scan shift simulation asserts this protocol
 set_multicycle_path 2 -setup -from [get_ports scan_en]
 set_multicycle_path 1 -hold -end -from [get_ports scan_en]
 
 # scan data
 # scan data moves only while scan_en is high, and the shift mode times these ports at its own 10 ns clock, so
 # the chains' long runs between the partitions and the north edge get two cycles here
+# the equivalence proof holds scan_en at 0, under which scan_in reaches no functional register
 set_multicycle_path 2 -setup -from [get_ports scan_in*]
 set_multicycle_path 1 -hold -end -from [get_ports scan_in*]
+# the RTL ties scan_out low, and the scan shift simulation checks its only use
 set_multicycle_path 2 -setup -to [get_ports scan_out*]
 set_multicycle_path 1 -hold -end -to [get_ports scan_out*]

@@ -659,7 +659,14 @@ open while its domain is in reset to let the reset reach gated registers.
 
 The modes are ``func`` and ``shift``. In shift both clocks run at 10 ns and
 ``scan_en`` is 1. Scan is full at both levels, and every chain keeps to one
-clock domain.
+clock domain. The tester changes ``scan_en`` only while both clocks are held
+low, and holds them for two periods before and after every change. The func
+constraints therefore give the paths from ``scan_en`` two cycles, and the scan
+shift simulation asserts this protocol around a capture pulse. The two cycles
+on the top's ``scan_in`` and ``scan_out`` rest on the equivalence proof, which
+holds ``scan_en`` at 0 and so shows that ``scan_in`` reaches no functional
+register, and on the RTL tying ``scan_out`` low, which leaves shift as its
+only use.
 
 .. list-table:: Scan chains
    :header-rows: 1

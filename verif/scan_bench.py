@@ -41,6 +41,8 @@ def main():
     parser.add_argument("--check-bits", type=int, default=64)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--protocol-violation", action="store_true",
+                        help="let scan_en fall one period before the capture edge, which the protocol check must reject")
     args = parser.parse_args()
 
     text = open(args.netlist).read()
@@ -101,35 +103,58 @@ def main():
     lines += [
         "  end",
         "",
-        "  // shift clocks in step",
-        "  logic clock = 1'b0;",
-        "  always #5 clock = ~clock;",
+        "  // shift clocks in step, held low while stopped",
+        "  localparam realtime PERIOD = 10.0;",
+        "  logic tick = 1'b0;",
+        "  logic running = 1'b0;",
+        "  always #(PERIOD / 2) tick = ~tick;",
+        "  wire clock = tick & running;",
     ]
     lines += [f"  assign {name} = clock;" for name in args.clocks]
     lines += [
         "",
-        "  logic pattern [CHAINS][CYCLES];",
-        "  int errors = 0;",
-        "  int seen [CHAINS];",
+        "  // scan_en may change only after the clocks have been held for two periods, and the clocks may restart only",
+        "  // two periods after it changed, which is what the two-cycle exception on scan_en assumes",
+        "  realtime last_edge;",
+        "  realtime last_change;",
+        "  bit edge_seen = 1'b0;",
+        "  bit change_seen = 1'b0;",
+        "  int changes_checked = 0;",
+        "  int violations = 0;",
         "",
-        "  initial begin",
+        "  always @(posedge clock) begin",
+        "    if (change_seen && $realtime - last_change < 2 * PERIOD) begin",
+        "      violations++;",
+        "      $error(\"scan_en protocol: rising clock edge %0.1f ns after a scan_en change, less than two periods\", $realtime - last_change);",
+        "    end",
+        "    last_edge = $realtime;",
+        "    edge_seen = 1'b1;",
+        "  end",
+        "",
+        "  always @(scan_en) begin",
+        "    if (edge_seen) begin",
+        "      changes_checked++;",
+        "      if ($realtime - last_edge < 2 * PERIOD) begin",
+        "        violations++;",
+        "        $error(\"scan_en protocol: scan_en changed %0.1f ns after a rising clock edge, less than two periods\", $realtime - last_edge);",
+        "      end",
+        "    end",
+        "    last_change = $realtime;",
+        "    change_seen = 1'b1;",
+        "  end",
+        "",
+        "  logic pattern [2][CHAINS][CYCLES];",
+        "",
+        "  // bit k enters at edge k and leaves every chain of length n behind edge k + n",
+        "  task automatic shift(input int pass, input string name);",
+        "    int seen [CHAINS];",
+        "    int errors;",
+        "    errors = 0;",
         "    for (int chain = 0; chain < CHAINS; chain++)",
-        "      for (int cycle = 0; cycle < CYCLES; cycle++)",
-        f"        pattern[chain][cycle] = $urandom({args.seed} + 7919 * chain + cycle) % 2;",
-        "    scan_en = 1'b1;",
-        "    scan_in = '0;",
-    ]
-    lines += [f"    {name} = 1'b0;" for name in args.resets]
-    lines += [
-        "    repeat (4) @(negedge clock);",
-    ]
-    lines += [f"    {name} = 1'b1;" for name in args.resets]
-    lines += [
-        "",
-        "    // bit k enters at edge k and leaves every chain of length n behind edge k + n",
+        "      seen[chain] = 0;",
         "    for (int cycle = 0; cycle < CYCLES; cycle++) begin",
         "      for (int chain = 0; chain < CHAINS; chain++)",
-        "        scan_in[chain] = pattern[chain][cycle];",
+        "        scan_in[chain] = pattern[pass][chain][cycle];",
         "      @(negedge clock);",
         "      for (int chain = 0; chain < CHAINS; chain++) begin",
         "        int first;",
@@ -137,7 +162,7 @@ def main():
         "        first = cycle + 1 - LENGTH[chain];",
         "        if (first < 0 || first >= CHECK_BITS) continue;",
         "        // every scan flop stores and drives the complement of its scan input",
-        "        expected = pattern[chain][first] ^ LENGTH[chain][0];",
+        "        expected = pattern[pass][chain][first] ^ LENGTH[chain][0];",
         "        seen[chain]++;",
         "        if (scan_out[chain] !== expected) begin",
         "          errors++;",
@@ -153,9 +178,63 @@ def main():
         "        $display(\"scan_out[%0d]: %0d of %0d bits checked\", chain, seen[chain], CHECK_BITS);",
         "      end",
         "    if (errors == 0)",
-        "      $display(\"scan shift: %0d chains, %0d bits through each after exactly its length\", CHAINS, CHECK_BITS);",
+        "      $display(\"%s: %0d chains, %0d bits through each after exactly its length\", name, CHAINS, CHECK_BITS);",
         "    else",
-        "      $error(\"scan shift: %0d bits wrong or missing\", errors);",
+        "      $error(\"%s: %0d bits wrong or missing\", name, errors);",
+        "  endtask",
+        "",
+        "  initial begin",
+        "    for (int pass = 0; pass < 2; pass++)",
+        "      for (int chain = 0; chain < CHAINS; chain++)",
+        "        for (int cycle = 0; cycle < CYCLES; cycle++)",
+        f"          pattern[pass][chain][cycle] = $urandom({args.seed} + 7919 * chain + cycle + 104729 * pass) % 2;",
+        "    scan_en = 1'b1;",
+        "    scan_in = '0;",
+    ]
+    lines += [f"    {name} = 1'b0;" for name in args.resets]
+    lines += [
+        "    repeat (2) @(negedge tick);",
+        "    running = 1'b1;",
+        "    repeat (4) @(negedge clock);",
+    ]
+    lines += [f"    {name} = 1'b1;" for name in args.resets]
+    lines += [
+        "",
+        "    shift(0, \"scan shift\");",
+        "",
+        "    // capture with the clocks held around both scan_en changes",
+        "    running = 1'b0;",
+    ]
+    if args.protocol_violation:
+        lines += [
+            "    // scan_en falls one period before the capture edge",
+            "    repeat (3) @(negedge tick);",
+            "    #(PERIOD / 2);",
+            "    scan_en = 1'b0;",
+            "    @(negedge tick);",
+        ]
+    else:
+        lines += [
+            "    repeat (2) @(negedge tick);",
+            "    scan_en = 1'b0;",
+            "    repeat (2) @(negedge tick);",
+        ]
+    lines += [
+        "    running = 1'b1;",
+        "    @(negedge clock);",
+        "    running = 1'b0;",
+        "    repeat (2) @(negedge tick);",
+        "    scan_en = 1'b1;",
+        "    repeat (2) @(negedge tick);",
+        "    running = 1'b1;",
+        "",
+        "    // the captured bits leave first and are not checked",
+        "    shift(1, \"scan shift after capture\");",
+        "",
+        "    if (changes_checked != 2)",
+        "      $error(\"scan_en protocol: %0d changes checked, expected the fall and the rise\", changes_checked);",
+        "    else if (violations == 0)",
+        "      $display(\"scan_en protocol: both changes with the clocks held two periods before and after\");",
         "    $finish;",
         "  end",
         "endmodule",
