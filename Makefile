@@ -140,6 +140,12 @@ build/part/nce_part.%.lib: build/part/nce_part.lef
 abstract-part: build/part/nce_part.lef build/part/nce_part.ss.lib build/part/nce_part.tt.lib build/part/nce_part.ff.lib
 .PHONY: abstract-part
 
+# feed points of the drop analysis at both levels, from the top's grid: the landings of its straps on the
+# partition, and the bumps of the top
+power-sources: build/top/grid.odb
+	$(call level_env,top) $(call layout,flow/power_sources.tcl,build/top/power_sources.log)
+.PHONY: power-sources
+
 # memory views without internal power, for the power and drop analysis
 build/power/%.lib: flow/sram_views.py
 	@mkdir -p $(@D)

@@ -744,6 +744,19 @@ energy, so power and IR runs read copies of the views without internal power,
 made at build time, and add these figures alone. Every power and IR figure is
 an estimate.
 
+A landing point is the centre of a crossing between a top M8 strap and a
+partition M5 strap of the same net, where the via stack stands in the top's
+grid. The M8 straps cross the south and north pairs at different heights, so
+each rail takes the points of the instance with the fewest landings or, at
+equal counts, with the strap point farthest from a landing (VDD as in P0, VSS
+as in P2, 408 points each). The bumps stand on a 25 um grid over the die with
+VDD and VSS alternating, which places each rail's bumps 50 um apart along rows
+and columns. Each bump has a 16 um square pad and is modelled as points every
+4 um along the M9 straps of its net under the pad. On the routed partition of
+commit ``572a9ef`` at 64.8 mW, sign-off's IR check alone gave 0.87% on VDD and
+0.99% on VSS when fed at the landing points, against 0.58% and 0.68% when fed
+over every M5 strap.
+
 Latency from the pins
 ---------------------
 

@@ -1,4 +1,4 @@
-include = "signoff/nce_part.limits.toml"
+include = ["signoff/nce_part.limits.toml", "signoff/nce_part.sources.toml"]
 design = "designs/nce_part.json"
 
 [files]

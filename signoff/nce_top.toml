@@ -1,4 +1,4 @@
-include = "signoff/nce_top.limits.toml"
+include = ["signoff/nce_top.limits.toml", "signoff/nce_top.sources.toml"]
 design = "designs/nce_top.json"
 
 [files]
