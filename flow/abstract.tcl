@@ -15,3 +15,10 @@ write_timing_model -library_name nce_part_[string tolower $corner] $::env(BUILD)
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $::env(BUILD)/nce_part.lef
 }
+
+# mean clock arrival at the block's registers, which the top's clock tree subtracts from its own, with the
+# clock pin driven as the top drives it
+set_driving_cell -lib_cell BUFx12f_ASAP7_75t_L -pin Y [get_ports clk]
+set latency [open $::env(BUILD)/nce_part.[string tolower $corner].latency w]
+puts $latency [format %.1f [mean_clock_arrival clk]]
+close $latency
