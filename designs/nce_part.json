@@ -52,7 +52,8 @@
     ],
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=saturation"
     ]
   },
   "spec": "doc/interface.rst",

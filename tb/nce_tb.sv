@@ -1003,6 +1003,17 @@ module nce_tb;
     reg_expect(REG_ERROR, 32'h0, 32'hFFFF_FFFF, "ERROR after clearing OVERFLOW");
   endtask
 
+  task automatic test_saturation();
+    run_script(0);
+    start_sources();
+    for (int g = 0; g < 3; g++) begin
+      wait_group(g);
+    end
+    idle_checks(4'b0111, 3'b100);
+    reg_write(REG_ERROR, 32'h4);
+    reg_expect(REG_ERROR, 32'h0, 32'hFFFF_FFFF, "ERROR after clearing OVERFLOW");
+  endtask
+
   bit background_stop;
 
   task automatic background_registers();
@@ -1190,6 +1201,7 @@ module nce_tb;
       "sources": watchdog_cycles = 8000;
       "backpressure": watchdog_cycles = 20000;
       "order_commit": watchdog_cycles = 14000;
+      "saturation": watchdog_cycles = 8000;
       default: watchdog_cycles = 1000;
     endcase
 
@@ -1222,6 +1234,7 @@ module nce_tb;
       "sources": test_sources();
       "backpressure": test_backpressure();
       "order_commit": test_order_commit();
+      "saturation": test_saturation();
       default: fail($sformatf("unknown test '%s'", test));
     endcase
 

@@ -167,9 +167,11 @@ def noise(rng, sigma, couple):
     return [common * couple[i] + complex(rng.gauss(0, sigma), rng.gauss(0, sigma)) for i in range(nm.ANTENNAS)]
 
 
-def residual_symbol(ctx, rng, slot, number, amplitude=600, sigma=40, estimate_error=6, wild=0.0):
+def residual_symbol(ctx, rng, slot, number, amplitude=600, sigma=40, estimate_error=6, wild=0.0, opposed=()):
     """Received grid and both ports' estimates; pilots carry both ports plus correlated noise.
-    A fraction `wild` of the elements gets full-scale values, which drives the saturations."""
+    A fraction `wild` of the elements gets full-scale values, which drives the saturations.
+    Elements k in `opposed` get full-scale antennas of alternating sign and zero estimates, so their
+    residuals are the received values and the bundle's corrected means clip at both ends."""
     count = 12 * ctx.n_rb
     h_a = channel(rng, count, amplitude)
     h_b = channel(rng, count, amplitude)
@@ -184,7 +186,10 @@ def residual_symbol(ctx, rng, slot, number, amplitude=600, sigma=40, estimate_er
         start, beat, lane = element_position(ctx, k)
         pilot, m, weight_a, weight_b = nm.pilot_pattern(ctx, start, beat, lane, number)
         n = noise(rng, sigma, couple)
-        if rng.random() < wild:
+        if k in opposed:
+            y = [(2047, 2047) if i % 2 == 0 else (-2048, -2048) for i in range(nm.ANTENNAS)]
+            ea = eb = [(0, 0)] * nm.ANTENNAS
+        elif rng.random() < wild:
             y = [(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for _ in range(nm.ANTENNAS)]
         elif pilot:
             a, b = nm.qpsk(c_init, m)
@@ -653,8 +658,58 @@ def case_order_commit():
     return case
 
 
+def case_saturation():
+    case = Case("saturation", 1111)
+    # NR type 2 in 4-RB bundles with a 2-RB last bundle, CDM group 2, port A minus on lane 1 and
+    # port B minus on l' = 1. the odd sequence offset ends every fast-forward with a two-step advance
+    nr = context(n_rb=30, bundle_code=2, dmrs_type=1, delta=4, nscid=1, start_rb=(8, 16, 24), d=8, d_last=4,
+                 w_self=192, w_side=32, n_id=4660, cover=0b1000_0010, port_en=3, seq_offset=1001, lmask=1 << 3,
+                 store_base=0, reorder_base=0)
+    # LTE CRS in 1-RB bundles, v_shift 4, so that one port's position wraps on either symbol
+    lte = context(n_rb=15, bundle_code=0, system=nm.SYSTEM_LTE, delta=4, start_rb=(4, 8, 12), d=2, d_last=2,
+                  w_self=128, w_side=64, n_id=300, port_en=3, seq_offset=33, lmask=1 << 4, store_base=8,
+                  reorder_base=40)
+    # data-free in 4-RB bundles, one bundle per partition
+    free = context(n_rb=16, bundle_code=2, source=nm.SOURCE_DATA_FREE, start_rb=(4, 8, 12), d=0, d_last=0,
+                   w_self=160, w_side=48, store_base=16, reorder_base=80)
+    for ctx_id, ctx in enumerate((nr, lte, free)):
+        case.configure(0, ctx_id, ctx)
+
+    # bundles 1 and 5 of the NR slot clip their means at both ends
+    opposed = set(range(12 * 4, 12 * 8)) | set(range(12 * 20, 12 * 24))
+    nr_passes, (_, result) = residual_slot(case, 0, nr, 11, [2, 3], opposed=opposed)
+    fields = [value for usable, means in result.means if usable for value in means]
+    assert (1 << 19) - 1 in fields and -(1 << 19) in fields
+
+    # the data-free slot runs between the NR passes; partitions 0 and 1 take every element of
+    # seven symbols, so their counts clip at 255
+    masks = []
+    for _ in range(7):
+        masks.append([1] * (12 * 8) + [int(case.rng.random() < 0.5) for _ in range(12 * 8)])
+    free_passes, (_, result) = data_free_slot(case, 2, free, 11, masks)
+    assert result.overflow and result.counts[:2] == [255, 255] and max(result.counts[2:]) < 255
+
+    case.add_grid(nr_passes[0][0])
+    after = len(case.grid)
+    for grid in free_passes[:3]:
+        case.add_grid(grid)
+    case.add_est(nr_passes[0][1], after=after)
+    case.add_est(nr_passes[0][2], after=after)
+    case.add_grid(nr_passes[1][0])
+    for grid in free_passes[3:5]:
+        case.add_grid(grid)
+    case.add_est(nr_passes[1][1])
+    case.add_est(nr_passes[1][2])
+    for grid in free_passes[5:]:
+        case.add_grid(grid)
+
+    passes, _ = residual_slot(case, 1, lte, 12, [0, 4], wild=0.2)
+    add_symbols(case, passes)
+    return case
+
+
 CASES = [case_workload, case_grid_half_rate, case_pilot_patterns, case_contexts, case_resets, case_events,
-         case_carrier_edge, case_sources, case_backpressure, case_order_commit]
+         case_carrier_edge, case_sources, case_backpressure, case_order_commit, case_saturation]
 
 
 def main():
