@@ -8,6 +8,23 @@ source $platform/setRC.tcl
 set_routing_layers -signal M1-$::env(TOP_LAYER)
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
+# netlist and parasitics
+# taps and fillers have no signal pins and no model, so they are left out of the netlist
+write_spef $::env(BUILD)/final.[string tolower $corner].spef
+if {$corner eq "SS"} {
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set logic 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} { set logic 1 }
+      }
+      if {!$logic} { lappend physical [$master getName] }
+    }
+  }
+  write_verilog -remove_cells $physical $::env(BUILD)/final.v
+}
+
 set report $::env(BUILD)/final.[string tolower $corner].rpt
 report_checks -path_delay max -group_path_count 3 -fields {slew cap} -digits 1 > $report
 report_checks -path_delay min -group_path_count 3 -fields {slew cap} -digits 1 >> $report
