@@ -95,7 +95,8 @@ build/$(1)/detail_route.odb: build/$(1)/global_route.odb build/$(1)/detail_route
 	$(call level_env,$(1)) $(call layout,flow/detail_route.tcl,build/$(1)/detail_route.log)
 build/$(1)/fill.odb build/$(1)/final.def &: build/$(1)/detail_route.odb build/$(1)/fill.sig
 	$(call level_env,$(1)) $(call layout,flow/fill.tcl,build/$(1)/fill.log)
-build/$(1)/final.ss.summary.txt build/$(1)/final.ff.summary.txt &: build/$(1)/fill.odb build/$(1)/final_report.sig
+build/$(1)/final.ss.summary.txt build/$(1)/final.ff.summary.txt build/$(1)/final.v build/$(1)/final.ss.spef \
+  build/$(1)/final.ff.spef &: build/$(1)/fill.odb build/$(1)/final_report.sig
 	$(call level_env,$(1)) CORNER=SS $(call layout,flow/final_report.tcl,build/$(1)/final_report.ss.log)
 	$(call level_env,$(1)) CORNER=FF $(call layout,flow/final_report.tcl,build/$(1)/final_report.ff.log)
 build/$(1)/final.gds: build/$(1)/final.def build/$(1)/gds.sig $(if $($(1)_BLOCKS),build/part/final.gds)
@@ -225,6 +226,35 @@ reset-sim: $(VERIF)/cells.v
 	bash verif/check.sh reset-sim $(VERIF)/reset/sim.log $(call simulate_bench,$(VERIF)/reset/files.f,reset_tb,1)
 
 .PHONY: equiv-part equiv-top scan-sim-part scan-sim-top reset-sim
+
+# flat timing of the routed top, each partition read as its own netlist and parasitics
+flat-timing:
+	@DESIGN=nce_top BUILD=build/top BLOCKS="$(top_BLOCKS)" MEMORIES="$(top_MEMORIES) $(part_MEMORIES)" \
+	  bash verif/flat_timing.sh '$(call layout,verif/flat_timing.tcl,$$log)'
+.PHONY: flat-timing
+
+# clock arrival, skew and port skew of a routed level, one corner a session
+clock-check-part clock-check-top: clock-check-%:
+	@test -f build/$*/fill.odb || { echo "FAIL  $@: no build/$*/fill.odb (make $* first)"; exit 1; }
+	@mkdir -p $(VERIF)/$*
+	@status=0; for corner in SS FF; do \
+	  $(call level_env,$*) CORNER=$$corner $(call layout,verif/clock_check.tcl,$(VERIF)/$*/clock_check.$$corner.log) || status=1; \
+	  grep -h "^PASS\|^FAIL\|^note" $(VERIF)/$*/clock_check.$$corner.log; \
+	done; exit $$status
+.PHONY: clock-check-part clock-check-top
+
+# the whole sign-off: both levels to GDS, the sign-off command on each, one at a time, and the own checks;
+# every step runs, and the target fails if any step did
+SIGNOFF_STEPS = part top-routed abstract-part power-views check-part check-top reset-sim
+signoff:
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do $(MAKE) $$step || failed=1; done; \
+	signoff run signoff/nce_part.toml -j 8 || failed=1; \
+	signoff run signoff/nce_top.toml -j 8 || failed=1; \
+	for step in scan-sim-part scan-sim-top equiv-part equiv-top; do $(MAKE) $$step VERIF_STAGE=fill || failed=1; done; \
+	for step in flat-timing clock-check-part clock-check-top; do $(MAKE) $$step || failed=1; done; \
+	exit $$failed
+.PHONY: signoff
 
 # the checks of every landing
 ci:
