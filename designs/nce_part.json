@@ -53,7 +53,17 @@
     "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=grid_half_rate",
+      "+test=pilot_patterns +seed=3",
+      "+test=contexts",
+      "+test=resets",
+      "+test=events",
+      "+test=carrier_edge",
+      "+test=sources +seed=5",
+      "+test=backpressure +seed=7",
+      "+test=order_commit",
+      "+test=contexts +gaps=20 +seed=4"
     ]
   },
   "spec": "doc/interface.rst",
