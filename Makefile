@@ -15,6 +15,7 @@ part_BLOCKS :=
 part_TOP_LAYER := M5
 part_DENSITY := 0.65
 part_IMAGE := 0.2
+part_ECO_MARGIN := 0
 part_FILES = $(PART_FILES)
 top_DESIGN := nce_top
 top_MEMORIES := fakeram_256x128
@@ -22,13 +23,14 @@ top_BLOCKS := nce_part
 top_TOP_LAYER := M7
 top_DENSITY := 0.60
 top_IMAGE := 0.25
+top_ECO_MARGIN := 25
 top_FILES = $(TOP_FILES)
 
 level_env = DESIGN=$($(1)_DESIGN) BUILD=build/$(1) MEMORIES="$($(1)_MEMORIES)" BLOCKS="$($(1)_BLOCKS)" \
   TOP_LAYER=$($(1)_TOP_LAYER) PLACE_DENSITY=$($(1)_DENSITY) IMAGE_RESOLUTION=$($(1)_IMAGE) \
   PILOT_MACROS="*u_pilot_buffer*" ESTIMATE_MACROS="*u_estimate_buffer*" STORE_MACROS="*u_accum*"
 
-STAGES := floorplan macros pins grid scan global_place detail_place cts global_route detail_route fill
+STAGES := floorplan macros pins grid scan global_place detail_place cts global_route detail_route fill eco
 
 .PHONY: all part top top-routed clean-part clean-top FORCE
 all: part top
@@ -68,6 +70,7 @@ SIG_$(1)/cts = flow/cts.tcl flow/views.tcl constraints/$($(1)_DESIGN).func.sdc
 SIG_$(1)/global_route = flow/global_route.tcl flow/views.tcl constraints/$($(1)_DESIGN).func.sdc
 SIG_$(1)/detail_route = flow/detail_route.tcl tools/layout_hooks.tcl flow/views.tcl constraints/$($(1)_DESIGN).func.sdc
 SIG_$(1)/fill = flow/fill.tcl flow/views.tcl
+SIG_$(1)/eco = flow/eco.tcl flow/views.tcl constraints/$($(1)_DESIGN).func.sdc
 SIG_$(1)/final_report = flow/final_report.tcl flow/views.tcl constraints/$($(1)_DESIGN).func.sdc
 SIG_$(1)/gds = flow/gds.py
 
@@ -95,12 +98,15 @@ build/$(1)/detail_route.odb: build/$(1)/global_route.odb build/$(1)/detail_route
 	$(call level_env,$(1)) $(call layout,flow/detail_route.tcl,build/$(1)/detail_route.log)
 build/$(1)/fill.odb build/$(1)/final.def &: build/$(1)/detail_route.odb build/$(1)/fill.sig
 	$(call level_env,$(1)) $(call layout,flow/fill.tcl,build/$(1)/fill.log)
+build/$(1)/eco.odb build/$(1)/eco.def &: build/$(1)/fill.odb build/$(1)/eco.sig
+	$(call level_env,$(1)) ECO_MARGIN=$($(1)_ECO_MARGIN) $(call layout,flow/eco.tcl,build/$(1)/eco.log)
+	$(call level_env,$(1)) ECO_APPLY=1 $(call layout,flow/eco.tcl,build/$(1)/eco_apply.log)
 build/$(1)/final.ss.summary.txt build/$(1)/final.ff.summary.txt build/$(1)/final.v build/$(1)/final.ss.spef \
-  build/$(1)/final.ff.spef &: build/$(1)/fill.odb build/$(1)/final_report.sig
+  build/$(1)/final.ff.spef &: build/$(1)/eco.odb build/$(1)/final_report.sig
 	$(call level_env,$(1)) CORNER=SS $(call layout,flow/final_report.tcl,build/$(1)/final_report.ss.log)
 	$(call level_env,$(1)) CORNER=FF $(call layout,flow/final_report.tcl,build/$(1)/final_report.ff.log)
-build/$(1)/final.gds: build/$(1)/final.def build/$(1)/gds.sig $(if $($(1)_BLOCKS),build/part/final.gds)
-	$$(PYTHON_EXE) flow/gds.py --def build/$(1)/final.def --top $($(1)_DESIGN) \
+build/$(1)/final.gds: build/$(1)/eco.def build/$(1)/gds.sig $(if $($(1)_BLOCKS),build/part/final.gds)
+	$$(PYTHON_EXE) flow/gds.py --def build/$(1)/eco.def --top $($(1)_DESIGN) \
 	  $(foreach m,$($(1)_MEMORIES),--lef $(PLATFORM)/lef/$(m).lef) $(foreach b,$($(1)_BLOCKS),--lef build/part/$(b).lef) \
 	  $(foreach vt,R L SL,--gds $(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	  $(foreach b,$($(1)_BLOCKS),--gds build/part/final.gds) --out $$@ > build/$(1)/gds.log 2>&1
@@ -121,6 +127,7 @@ cts-$(1): build/$(1)/cts.odb
 global-route-$(1): build/$(1)/global_route.odb
 detail-route-$(1): build/$(1)/detail_route.odb
 fill-$(1): build/$(1)/final.def
+eco-$(1): build/$(1)/eco.def
 routed-report-$(1): build/$(1)/final.ss.summary.txt
 gds-$(1): build/$(1)/final.gds
 early-$(1): build/$(1)/detail_place.def
@@ -128,7 +135,7 @@ early-$(1): build/$(1)/detail_place.def
 clean-$(1):
 	rm -f $(foreach s,$(STAGES),build/$(1)/$(s).odb) build/$(1)/final.def build/$(1)/final.gds build/$(1)/synth.v build/$(1)/*.sig
 .PHONY: synth-$(1) floorplan-$(1) macros-$(1) pins-$(1) grid-$(1) scan-$(1) global-place-$(1) place-$(1) report-$(1) image-$(1) early-$(1) \
-  cts-$(1) global-route-$(1) detail-route-$(1) fill-$(1) routed-report-$(1) gds-$(1)
+  cts-$(1) global-route-$(1) detail-route-$(1) fill-$(1) eco-$(1) routed-report-$(1) gds-$(1)
 endef
 $(foreach level,part top,$(eval $(call stage_rules,$(level))))
 
@@ -235,7 +242,7 @@ flat-timing:
 
 # clock arrival, skew and port skew of a routed level, one corner a session
 clock-check-part clock-check-top: clock-check-%:
-	@test -f build/$*/fill.odb || { echo "FAIL  $@: no build/$*/fill.odb (make $* first)"; exit 1; }
+	@test -f build/$*/eco.odb || { echo "FAIL  $@: no build/$*/eco.odb (make $* first)"; exit 1; }
 	@mkdir -p $(VERIF)/$*
 	@status=0; for corner in SS FF; do \
 	  $(call level_env,$*) CORNER=$$corner $(call layout,verif/clock_check.tcl,$(VERIF)/$*/clock_check.$$corner.log) || status=1; \
@@ -251,7 +258,7 @@ signoff:
 	for step in $(SIGNOFF_STEPS); do $(MAKE) $$step || failed=1; done; \
 	signoff run signoff/nce_part.toml -j 8 || failed=1; \
 	signoff run signoff/nce_top.toml -j 8 || failed=1; \
-	for step in scan-sim-part scan-sim-top equiv-part equiv-top; do $(MAKE) $$step VERIF_STAGE=fill || failed=1; done; \
+	for step in scan-sim-part scan-sim-top equiv-part equiv-top; do $(MAKE) $$step VERIF_STAGE=eco || failed=1; done; \
 	for step in flat-timing clock-check-part clock-check-top; do $(MAKE) $$step || failed=1; done; \
 	exit $$failed
 .PHONY: signoff
@@ -261,8 +268,10 @@ ci:
 	bash .ci/checks.sh
 .PHONY: ci
 
-# the README's picture of the routed partition
-runs/part_routed.png: build/part/final.def flow/picture.tcl
+# the README's pictures of the routed levels
+runs/part_routed.png: build/part/eco.def flow/picture.tcl
 	$(call level_env,part) PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > build/part/picture.log 2>&1
-picture: runs/part_routed.png
+runs/top_routed.png: build/top/eco.def flow/picture.tcl
+	$(call level_env,top) PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > build/top/picture.log 2>&1
+picture: runs/part_routed.png runs/top_routed.png
 .PHONY: picture

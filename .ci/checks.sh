@@ -76,8 +76,8 @@ step power-views make power-views
 signoff_step part-early signoff/nce_part.toml --early build/part/detail_place.def --out build/ci/signoff/part-early
 step part-floorplan make check-part
 step reset-sim make reset-sim
-step part-scan-sim make scan-sim-part VERIF_STAGE=fill
-step part-equiv make equiv-part VERIF_STAGE=fill
+step part-scan-sim make scan-sim-part VERIF_STAGE=eco
+step part-equiv make equiv-part VERIF_STAGE=eco
 pending_step part-clocks part_clocks make clock-check-part
 
 # the top's checks on its routed database, then flat timing across both levels
@@ -88,8 +88,8 @@ step top-route-drc bash .ci/router_drc.sh top
 step top-slack bash .ci/routed_slack.sh top
 signoff_step top-early signoff/nce_top.toml --early build/top/detail_place.def --out build/ci/signoff/top-early
 step top-floorplan make check-top
-step top-scan-sim make scan-sim-top VERIF_STAGE=fill
-step top-equiv make equiv-top VERIF_STAGE=fill
+step top-scan-sim make scan-sim-top VERIF_STAGE=eco
+step top-equiv make equiv-top VERIF_STAGE=eco
 pending_step top-clocks top_clocks make clock-check-top
 pending_step flat-timing flat_timing make flat-timing
 

@@ -3,7 +3,7 @@ design = "designs/nce_part.json"
 
 [files]
 synth = "build/part/synth.v"
-def = "build/part/final.def"
+def = "build/part/eco.def"
 gds = "build/part/final.gds"
 
 [[mode]]

@@ -3,7 +3,7 @@ design = "designs/nce_top.json"
 
 [files]
 synth = "build/top/synth.v"
-def = "build/top/final.def"
+def = "build/top/eco.def"
 gds = "build/top/final.gds"
 
 [[mode]]

@@ -1,7 +1,7 @@
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set read_physical 0
 source flow/views.tcl
-set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$::env(BUILD)/fill.odb"}]
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$::env(BUILD)/eco.odb"}]
 if {![file exists $database]} {
   puts "FAIL  clock check: $database is missing"
   exit 1
