@@ -185,8 +185,8 @@ without a finding.
        event crosses from aclk to clk.
      - ``events``, ``resets``
 
-A finding made while building the clock tree changed the plan, and is
-recorded in the same form.
+Findings made while building the clock trees changed the plan or the RTL,
+and are recorded in the same form.
 
 .. list-table:: Findings during implementation
    :header-rows: 1
@@ -206,3 +206,22 @@ recorded in the same form.
      - The macros are clocked ahead of their input registers, each from its
        own buffer tapped early on the register tree.
      - the partition's clock tree stage (hold at the fast corner)
+   * - DR-21
+     - Each base FIFO bank is gated by one clock gate that spans a third of
+       the south edge, so the gate is clocked 150 to 265 ps ahead of its
+       registers. Its enable came from ``grid_valid`` or ``est_valid`` after
+       a 330 or 370 ps input delay and missed setup by up to 132 ps.
+     - high
+     - A bank opens whenever it is free, whether a beat is offered or not,
+       and the valid flags alone mark the loads that hold a beat.
+     - the twelve bench runs; the top's clock tree and routed timing
+   * - DR-22
+     - The partitions were left to the tree builder's macro tree, which clocked
+       their registers about 100 ps before the top's, and aclk's registers
+       reached 228 ps against about 470 for clk.
+     - medium
+     - Each partition's clock pin is fed from the register tree by its own
+       buffer and delay chain, leading by the mean arrival at its own
+       registers, and aclk gets a delay chain until the means meet.
+     - the top's clock check and flat timing (offsets of up to 45 ps remain
+       on extracted wires, listed as open)

@@ -639,6 +639,16 @@ toggle: the sender flips a register once per event and the receiver keeps a
 copy and sees an event where the two differ. No event crosses from aclk to
 clk.
 
+The trees are built for the registers alone. Every macro's clock pin, SRAM
+or partition, is then fed from the register tree by a buffer of its own at
+the driver of the nearest early enough net, with delay buffers in front of it
+until the pin leads the mean register arrival by its lead. An SRAM leads by
+about 40 ps, and a partition by the mean clock arrival at its own registers
+with its clock pin driven as the top drives it (about 296 ps at SS), so that
+the partitions' registers meet the top's in both orientations. The register
+file's aclk tree is short, so buffers between the aclk port and its tree bring
+its mean arrival to that of clk.
+
 A reset of one domain alone must not create an event. While either domain is
 in reset, and for two clk cycles after the sending domain leaves reset, the
 receiver loads its copy from the incoming toggle and raises no event. The
@@ -755,7 +765,8 @@ and columns. Each bump has a 16 um square pad and is modelled as points every
 4 um along the M9 straps of its net under the pad. On the routed partition of
 commit ``572a9ef`` at 64.8 mW, sign-off's IR check alone gave 0.87% on VDD and
 0.99% on VSS when fed at the landing points, against 0.58% and 0.68% when fed
-over every M5 strap.
+over every M5 strap. The whole sign-off run of commit ``e7d6818`` gave 0.91%
+(6.4 mV) on the worse rail at 65.0 mW.
 
 Latency from the pins
 ---------------------
@@ -852,6 +863,34 @@ to output, which covers the 50 ps hold without hold buffers on about 1,400
 macro inputs per partition. A later macro clock would make that hold worse.
 The lead is taken from the setup of the input paths and given to the read
 paths.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``10ae977``, the last RTL change, which opens the
+base FIFO banks whenever they are free so that no input port reaches a clock
+gate. The outlines below are those of the first full pass of both levels
+(commit ``e7d6818``). From here an RTL change needs a reason from a report, a
+review finding or a failing test, and its commit names that reason.
+
+.. list-table:: Outlines at RTL freeze
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Utilization (cells, taps and macros over the core)
+   * - ``nce_part``
+     - 185.60 x 192.24
+     - 183.44 x 190.08, 1.08 um inside the die
+     - 61.8% at the floorplan, 64.7% routed
+   * - ``nce_top``
+     - 428.65 x 415.80
+     - the whole die, rows from edge to edge
+     - 88.9% placed and 89.7% routed, the four partitions counted as
+       macros; the base is 20 um tall, the column 57.44 um wide and the
+       channel between the partitions of a column 10.8 um
 
 Port budgets
 ------------
