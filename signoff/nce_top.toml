@@ -1,6 +1,9 @@
 include = ["signoff/nce_top.limits.toml", "signoff/nce_top.sources.toml"]
 design = "designs/nce_top.json"
 
+# the exception audit of the top at func SS had not finished after sign-off's time-out of 60 minutes
+patience = 6
+
 [files]
 synth = "build/top/synth.v"
 def = "build/top/eco.def"
@@ -49,6 +52,18 @@ model = [
   "rtl/nce_bias.sv",
   "rtl/nce_part.sv",
 ]
+
+# every AXI response is OKAY, accesses are whole words whose protection is ignored, and no field of the
+# register map reaches bits 31 and 30
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_bresp[1]", "axi_rresp[0]", "axi_rresp[1]"]
+reason = "The register file answers every access with OKAY. Unmapped reads return zero and unmapped writes are ignored, as the interface specification states."
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_awprot[0]", "axi_awprot[1]", "axi_awprot[2]", "axi_arprot[0]", "axi_arprot[1]", "axi_arprot[2]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "Every access is a 32-bit word access whose byte address bits 1:0 and protection are ignored, as the interface specification states, and no field of its register map lies in bits 31 and 30 of a word."
 
 [[inserted]]
 hold = { scan_en = 0 }
