@@ -138,7 +138,39 @@ Area is the standard-cell area without taps, fill and macros.
      - -
      - 9,934
      - top_pin_registers
+   * - ``e7d6818``
+     - partition
+     - filled, GDS, whole sign-off
+     - +1.0
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0
+     - 10,904
+     - first_signoff
+   * - ``e7d6818``
+     - top
+     - filled, GDS, whole sign-off
+     - -3.6
+     - -3.6
+     - +0.1 (FF)
+     - 0
+     - 3
+     - 11,513
+     - top_route, first_signoff
+   * - ``a8375bf``
+     - top
+     - ECO (threshold swap)
+     - +29.5 (flow), +0.9 (flat)
+     - 0
+     - +1.7 (FF, flow and flat)
+     - 0
+     - 3
+     - 11,513
+     - top_route
 
 The rows of ``7bd3aaa``, ``df4a701`` and ``c690772`` come from clean checkouts run as CI runs them
 (``bash .ci/run``); the partition's routed figures of ``df4a701`` and ``c690772`` are the flow's own report on
-extracted wires at SS and FF; the row of ``ec34ca4`` is sign-off's slack check.
+extracted wires at SS and FF; the row of ``ec34ca4`` is sign-off's slack check. The rows of ``e7d6818``
+are whole sign-off runs, and the ECO row gives the flow's extraction and flat timing, since sign-off was not
+run again on it.

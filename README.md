@@ -12,62 +12,70 @@ four copies of the hardened partition `nce_part`, 60 SRAM macros in all. The spe
 doc/plan.rst (design, floorplan, clocking, budgets and sizes) with doc/interface.rst (ports,
 registers and the outcome wherever requests meet); doc/design_review.rst holds the review table.
 
-![Routed partition](runs/part_routed.png)
+![Routed top](runs/top_routed.png)
 
-The picture shows the routed partition (`make picture`): the pilot and estimate buffers as rows of
-macros along the south and north sides, the lanes between them, and the bundle store at the east end,
-with the pins on the west edge that faces the spine.
+The picture shows the routed top (`make picture`): the four partitions as their abstracts, the spine's
+column between them with the top's wires crossing the partitions on M6 and M7, and the base along the
+south edge with the pin registers of the three buses. runs/part_routed.png shows a routed partition.
 
 ## Targets and results
 
-Each row names the run that gave its figure; runs/runs.rst lists the runs with their commits.
+Each row names the run that gave its figure; runs/runs.rst lists the runs with their commits. Every
+power and IR figure, and every timing figure on an SRAM path, is an estimate, because the SRAM views
+are typical only.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Estimate pass, 414 beats at 273 RB | at most 416 cycles | 414 cycles | CI run, commit c690772 |
-| Testbench, twelve runs | all pass | 12 of 12 pass | CI run, commit c690772 |
-| Line and branch coverage | at least 90% | 99.9% and 99.3% | CI run, commit c690772 |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | CI run, commit c690772 |
-| Partition cells (L = 2) | estimate 66,000 | 72,694 | trial synthesis, commit e0eeaa3 |
-| Spine cells | estimate 30,000 | 57,316 | trial synthesis, commit e0eeaa3 |
-| Placed setup slack, slow corner, partition | no worse than -37 ps | +17.0 ps, TNS 0 | CI run, commit c690772 |
-| Placed setup slack, slow corner, top | no worse than -37 ps | +17.4 ps, TNS 0 | CI run, commit c690772 |
-| Partition utilization | 62% at the floorplan | 61.8% floorplan, 62.6% placed, 64.4% routed | CI run, commit c690772 |
-| Partition routing | no overflow, no router violation | 0 overflow, 0 violations, 0 opens | CI run, commit c690772 |
-| Partition setup and hold, extracted, every mode, SS, TT and FF | no violation | setup +26.2 ps (SS), hold +6.3 ps (FF) | sign-off slack check, commit ec34ca4 |
-| Channel between partitions | at most 12 um | 10.75 um | CI run, commit c690772 |
-| SLVT share | at most 28% a level | 8.7% partition, 5.0% top (placed) | CI run, commit c690772 |
-| Latency, south pins to the farthest partition's input register | at most 4 cycles | 4 registers | CI run, commit c690772 |
-| Sign-off in every mode at SS and FF with extracted parasitics | SIGNOFF PASS at both levels | not signed off | - |
-| Static IR drop | 1% partition, 2% top | partition 0.68% (estimate, fed over every M5 strap rather than at the top's landings); top not run | sign-off ir check, commit df4a701 |
-| DRC and LVS | clean | not run | - |
+| Estimate pass, 414 beats at 273 RB | at most 416 cycles | 414 cycles | CI run, commit a8375bf |
+| Testbench, twelve runs at each level | all pass | 12 of 12 pass at both levels | CI run, commit a8375bf |
+| Line and branch coverage | at least 90% | top 99.9% and 99.3%; partition 100% and 100% | CI run, commit a8375bf; sign-off coverage check, commit 017aece |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | top 29 of 30 and 18 of 20; partition 28 of 30 and 16 of 20 | CI run, commit a8375bf; sign-off mutants check, commit 017aece |
+| Partition cells (L = 2) | estimate 66,000, ceiling 132,000 | 69,035 synthesized | sign-off, commit e7d6818 |
+| Spine cells | estimate 30,000, ceiling 60,000 | 54,773 synthesized | flow synthesis, commit e7d6818 |
+| Partition setup and hold, extracted, func and shift, SS, TT and FF | no violation | setup +1.0 ps (SS), hold +12.0 ps (FF) | sign-off, commit e7d6818 |
+| Top setup and hold, extracted, func and shift, SS, TT and FF | no violation | setup -3.6 ps on 1 endpoint (func SS), hold +0.1 ps (FF); after the ECO +29.5 ps in the flow's extraction, not yet run through sign-off | sign-off, commit e7d6818; flow, commit a8375bf |
+| Flat timing across both levels, extracted, func and shift, SS and FF | no violation | setup +0.9 ps (func SS), hold +1.7 ps (FF) | flat timing after the ECO, commit a8375bf |
+| Clock skew at port registers | 5% of the period or 30 ps of the mean (sign-off) | partition 14.3 ps; top 19.1 ps clk, 5.1 ps aclk | sign-off, commit e7d6818; clock check, commit a8375bf |
+| clk and aclk insertion delay | equal | aclk 21.9 ps later than clk at SS (own limit 15 ps, open) | clock check, commit a8375bf |
+| Partition utilization | 62% at the floorplan | 61.8% floorplan, 64.7% routed | sign-off, commit e7d6818 |
+| Channel between partitions | at most 12 um | 10.75 um | floorplan check, commit e7d6818 |
+| SLVT share | at most 28% a level | partition 8.7%, top 6.8% placed | floorplan checks, commit e7d6818 |
+| Latency, south pins to the farthest partition's input register | at most 4 cycles | 4 registers | floorplan check, commit e7d6818 |
+| Routing | no overflow, no router violation | partition 0 and 0; top 0 overflow, 3 router violations (open) | flow, commit e7d6818 |
+| Static IR drop | 1% partition, 2% top (of 3% per rail) | partition 0.91% fed at the top's landings; top 3.55% VDD and 213% VSS at bumps (open) | sign-off, commit e7d6818 |
+| DRC and LVS | clean | partition clean; top LVS clean, DRC not finished (143 of 362 windows when the run was stopped) | sign-off, commit e7d6818 |
+| Sign-off in every mode at SS and FF | SIGNOFF PASS at both levels | not signed off: partition FAIL (coverage, mutants, record; the first two pass alone since 017aece); top stopped before its verdict, with structure, slack, IR and routing failed and four timing checks past the time-out | sign-off, commit e7d6818 |
 
 ## What is closed and what is open
 
-Closed: the RTL of both levels at full size, the reference model and the self-checking testbench
-(all twelve runs, the throughput goal, coverage and the mutation bars); trial synthesis with L set to
-2; both levels placed at full size with scan flops, clock gates and stitched chains, within the
-placed timing target; the partition's clock tree, routing, fill and GDS, with no router violation and
-setup and hold met on extracted wires in the flow's own report. The equivalence proof of each level's
-last netlist, a scan shift through every chain, a four-state reset simulation and the floorplan and
-scan check run in CI.
+Closed: the RTL of both levels at full size, frozen at commit 10ae977 with the outlines in the plan's
+RTL freeze section (partition die 185.60 x 192.24 um, core 183.44 x 190.08 um; top die and core
+428.65 x 415.80 um); the reference model and the self-checking testbench; both levels built to GDS at
+full size with scan, clock trees, routing, fill and the assembled GDS of the top; the partition's timing
+views written one corner a session from constraints without port drivers; the drop analysis fed at the
+top's strap landings and at bumps; flat timing across the hierarchy; an ECO stage that moves the cells of
+near-critical setup paths to a lower threshold on the routed database.
 
-Sign-off on the routed partition (`signoff run signoff/nce_part.toml --only timing,layout,logic` on
-commit df4a701, runs/partition_route.rst) passed setup in every mode and corner, slew, capacitance and
-fanout, parasitics, equivalence, rtl, crossings, macros, grid, placement, routing, power, IR, clocks,
-sdc, constrained and exceptions. It missed hold at FF by 0.37 ps on six input ports and found 17
-unlisted unread index bits. After a 12 ps hold margin in the routed repair and an `[[allow]]` entry
-for those bits (commit ec34ca4), its slack and structure checks pass: setup +26.2 ps at SS, hold
-+6.3 ps at FF. The IR figure (0.68%) is an estimate, since the partition was fed over all its M5
-straps and not at the top's landing points.
+The first whole sign-off runs (runs/first_signoff.rst) are recorded with their failures, and each
+failure is listed in signoff/pending or was fixed by a later commit and checked again by the failing
+check alone. Open items, with their figures in signoff/pending:
 
-Open: the top's clock tree, routing and GDS and the assembled GDS; a whole sign-off run at either
-level, with DRC and LVS; power and static IR drop fed at the top's landings and
-at bumps; flat timing across the hierarchy; RTL freeze. Three surviving mutants have no test, for the
-reasons in runs/mutants_coverage.rst. The design is not signed off.
+- the top's routing: three router violations at the south edge and at reorder-buffer pins;
+- the top's static IR drop: 3.55% on VDD over the 2% share, and 213% on VSS from the bottom row, whose
+  VSS rail lies on the die edge because the top's core is the whole die (a core margin and more metal in
+  the top's mesh are the next work);
+- the top's setup miss of 3.6 ps on one endpoint, mended by the ECO stage in the flow's extraction and in
+  flat timing but not yet checked by sign-off;
+- the top's timing audit (sdc, exceptions, constrained, clocks), which ran past sign-off's time-out, and
+  the top's DRC, which was stopped unfinished;
+- the levels check, which needs a passing run of the partition, and the record check at both levels,
+  which needs a run made with `--record`;
+- clk and aclk insertion delay 21.9 ps apart on extracted wires (own limit 15 ps), and the partitions'
+  registers 13 to 45 ps after the top's in flat timing, which still passes;
+- surviving mutants: three at the top and six at the partition, with no spec-visible test yet
+  (runs/mutants_coverage.rst, runs/first_signoff.rst).
 
-CI runs the flow at full size through detailed routing for the partition and through placement for
-the top, whose routing stages are not yet proven.
+The design is not signed off.
 
 ## Building and testing
 
@@ -76,12 +84,21 @@ The test command, which CI runs, is
     make ci
 
 It runs the reference model's self-checks; the sign-off command's lock, design, bench, coverage and
-mutation checks; the partition's flow to GDS beside them; the top's flow to placement; the early
-sign-off of each placed level; the floorplan and scan check; the router violation count; the reset and
-scan shift simulations and the equivalence proofs. A clean run took 27 minutes on 15 cores (commit e31391b) and about 30 with other work beside it (commit c690772).
-Single steps: `make part` (synthesis to GDS under build/part), `make top` (synthesis to placement under
-build/top), `make check-part`, `make check-top`, `make early-part`, `make early-top`, `make equiv-part`,
-`make equiv-top`, `make scan-sim-part`, `make scan-sim-top`, `make reset-sim`.
+mutation checks; both levels' flows at full size to GDS, the partition first, with the ECO stage; the
+router violation count and the routed slack of each level; the early sign-off of each placed level; the
+floorplan and scan checks; the reset and scan shift simulations and the equivalence proofs on each
+level's last netlist; the clock checks and flat timing. A miss that signoff/pending lists passes as open.
+The clean run of commit a8375bf passed all 25 steps in 51 minutes on 15 cores, with the top's sign-off
+running beside it (one step open: the clk and aclk offset).
+
+`make signoff` builds both levels to GDS, runs the sign-off command on each, one after the other, and
+the own checks. Single steps: `make part` and `make top-routed` (synthesis to GDS under build/part and
+build/top), `make top` (to placement), `make abstract-part` (the partition's LEF and its timing views,
+one corner a session), `make power-sources` (the drop analysis' feed points from the top's grid),
+`make check-part`, `make check-top`, `make early-part`, `make early-top`, `make equiv-part`,
+`make equiv-top`, `make scan-sim-part`, `make scan-sim-top` (with `VERIF_STAGE=eco` for the routed
+netlists), `make reset-sim`, `make clock-check-part`, `make clock-check-top`, `make flat-timing`,
+`make picture`.
 
 The project needs the installed sign-off command `signoff` (its checks are configured in signoff/),
 OpenROAD, Verilator, KLayout and Python 3 with pytest. Synthesis, the layout tool, the simulator and the
@@ -98,7 +115,7 @@ each step. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | tb/, tests/cases/ | top-level testbench and its generated cases, with their generator |
 | constraints/ | SDC by level and mode (func, shift) |
 | flow/ | layout stages and checks, in OpenROAD commands |
-| verif/ | equivalence, scan shift and reset simulation scripts |
+| verif/ | equivalence, scan shift, reset simulation, clock check and flat timing scripts |
 | tools/ | tool-specific scripts and notes |
 | signoff/ | sign-off configurations and the specification's locked limits |
 | designs/ | design descriptions of both levels |
