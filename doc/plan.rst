@@ -741,7 +741,16 @@ Signal routing uses M1 to M5 in the partitions and M1 to M7 at the top, which
 crosses the partitions on M6 and M7. The top's power grid is on M8 and M9. A
 partition's grid ends in M5 straps, which are its supply pins, and the top's
 M8 straps cross each partition at most 20 um apart and land on them through
-M6 and M7.
+M6 and M7. The M8 pitch is one eighteenth of the partition's height (10.68 um),
+and each VSS and VDD pair is centred on the lower edge of the south
+partitions, so that pairs cross every partition strap at both of its ends and
+in its middle. The north partitions stand one partition height and a 10.8 um
+channel higher, which moves their landings by only 0.12 um. The top's drop
+analysis takes a partition's current at the middle and the ends of its M5
+straps, the centres of the pin shapes in its abstract, and a landing there
+keeps that current off the thin M5 straps. The M9 straps run at an 8 um pitch.
+The top's core stops two rows short of the die at the south and north edges,
+because a rail on the die edge gets no vias to the straps.
 
 The static IR-drop limit of 3% per rail is shared as 1% in a partition and 2%
 at the top, because the drops add and the top carries all four partitions'
@@ -756,10 +765,10 @@ an estimate.
 
 A landing point is the centre of a crossing between a top M8 strap and a
 partition M5 strap of the same net, where the via stack stands in the top's
-grid. The M8 straps cross the south and north pairs at different heights, so
-each rail takes the points of the instance with the fewest landings or, at
-equal counts, with the strap point farthest from a landing (VDD as in P0, VSS
-as in P2, 408 points each). The bumps stand on a 25 um grid over the die with
+grid. The M8 straps cross the south and north pairs at slightly different
+heights, so each rail takes the points of the instance with the fewest
+landings or, at equal counts, with the strap point farthest from a landing
+(VDD as in P2, VSS as in P0, 612 points each). The bumps stand on a 25 um grid over the die with
 VDD and VSS alternating, which places each rail's bumps 50 um apart along rows
 and columns. Each bump has a 16 um square pad and is modelled as points every
 4 um along the M9 straps of its net under the pad. On the routed partition of

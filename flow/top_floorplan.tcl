@@ -44,7 +44,11 @@ set die_y1 [expr {$rows * $row_height}]
 puts [format "outline: partitions %.2f x %.2f um, column %.2f um, base %.2f um (%d south bits), die %.2f x %.2f um" \
   $part_width $part_height $column_width $base_height $south_bits $die_x1 $die_y1]
 
-initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_x1 $die_y1] -core_area [list 0 0 $die_x1 $die_y1]
+# rows stop two rows short of the south and north edges: a rail on the die edge gets no vias to the straps
+set edge_rows 2
+set core_y0 [expr {$edge_rows * $row_height}]
+set core_y1 [expr {$die_y1 - $edge_rows * $row_height}]
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_x1 $die_y1] -core_area [list 0 $core_y0 $die_x1 $core_y1]
 source $platform/openRoad/make_tracks.tcl
 
 write_db $::env(BUILD)/floorplan.odb

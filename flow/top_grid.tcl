@@ -6,14 +6,36 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_y0 [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+
+# the M8 pitch divides the partition's height, and each VSS and VDD pair is centred on a south partition's
+# lower edge, so that every partition's M5 straps are landed on at both ends and in the middle, and the
+# north pair, one partition height and a channel higher, sees almost the same landings
+set part [[ord::get_db] findMaster nce_part]
+set part_height [expr {double([$part getHeight]) / $dbu}]
+set part_y0 {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $part} {
+    lappend part_y0 [expr {double([lindex [$inst getOrigin] 1]) / $dbu}]
+  }
+}
+set part_y0 [lindex [lsort -real $part_y0] 0]
+set strap_width 1.6
+set strap_spacing 1.0
+set m8_pitch [expr {$part_height / 18}]
+set m8_offset [expr {fmod($part_y0 - $core_y0 - ($strap_width + $strap_spacing) / 2, $m8_pitch)}]
+puts [format "M8 straps: pitch %.3f um, first pair centred %.3f um above the core" $m8_pitch [expr {$m8_offset + ($strap_width + $strap_spacing) / 2}]]
+
 # spine: rails on M1 and M2, straps on M5
-# die: M8 and M9 mesh, whose M8 straps cross each partition at 16 um and land on M5 through M6 and M7
+# die: M8 and M9 mesh, whose M8 straps land on each partition's M5 straps through M6 and M7
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.2
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 16.0 -offset 4.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 16.0 -offset 4.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $m8_pitch -offset $m8_offset -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch 8.0 -offset 4.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
