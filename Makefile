@@ -16,6 +16,7 @@ part_TOP_LAYER := M5
 part_DENSITY := 0.65
 part_IMAGE := 0.2
 part_ECO_MARGIN := 0
+part_ECO_HOLD :=
 part_FILES = $(PART_FILES)
 top_DESIGN := nce_top
 top_MEMORIES := fakeram_256x128
@@ -24,13 +25,14 @@ top_TOP_LAYER := M7
 top_DENSITY := 0.60
 top_IMAGE := 0.25
 top_ECO_MARGIN := 25
+top_ECO_HOLD := 12
 top_FILES = $(TOP_FILES)
 
 level_env = DESIGN=$($(1)_DESIGN) BUILD=build/$(1) MEMORIES="$($(1)_MEMORIES)" BLOCKS="$($(1)_BLOCKS)" \
   TOP_LAYER=$($(1)_TOP_LAYER) PLACE_DENSITY=$($(1)_DENSITY) IMAGE_RESOLUTION=$($(1)_IMAGE) \
   PILOT_MACROS="*u_pilot_buffer*" ESTIMATE_MACROS="*u_estimate_buffer*" STORE_MACROS="*u_accum*"
 
-STAGES := floorplan macros pins grid scan global_place detail_place cts global_route detail_route fill eco
+STAGES := floorplan macros pins grid scan global_place detail_place cts global_route detail_route route_fix fill eco
 
 .PHONY: all part top top-routed clean-part clean-top FORCE
 all: part top
@@ -69,6 +71,7 @@ SIG_$(1)/report = flow/report.tcl flow/views.tcl constraints/$($(1)_DESIGN).func
 SIG_$(1)/cts = flow/cts.tcl flow/views.tcl constraints/$($(1)_DESIGN).func.sdc
 SIG_$(1)/global_route = flow/global_route.tcl flow/views.tcl constraints/$($(1)_DESIGN).func.sdc
 SIG_$(1)/detail_route = flow/detail_route.tcl tools/layout_hooks.tcl flow/views.tcl constraints/$($(1)_DESIGN).func.sdc
+SIG_$(1)/route_fix = flow/route_fix.tcl tools/layout_hooks.tcl flow/views.tcl constraints/$($(1)_DESIGN).func.sdc
 SIG_$(1)/fill = flow/fill.tcl flow/views.tcl
 SIG_$(1)/eco = flow/eco.tcl flow/views.tcl constraints/$($(1)_DESIGN).func.sdc
 SIG_$(1)/final_report = flow/final_report.tcl flow/views.tcl constraints/$($(1)_DESIGN).func.sdc
@@ -96,10 +99,12 @@ build/$(1)/global_route.odb: build/$(1)/cts.odb build/$(1)/global_route.sig
 	$(call level_env,$(1)) $(call layout,flow/global_route.tcl,build/$(1)/global_route.log)
 build/$(1)/detail_route.odb: build/$(1)/global_route.odb build/$(1)/detail_route.sig
 	$(call level_env,$(1)) $(call layout,flow/detail_route.tcl,build/$(1)/detail_route.log)
-build/$(1)/fill.odb build/$(1)/final.def &: build/$(1)/detail_route.odb build/$(1)/fill.sig
+build/$(1)/route_fix.odb: build/$(1)/detail_route.odb build/$(1)/route_fix.sig
+	$(call level_env,$(1)) $(call layout,flow/route_fix.tcl,build/$(1)/route_fix.log)
+build/$(1)/fill.odb build/$(1)/final.def &: build/$(1)/route_fix.odb build/$(1)/fill.sig
 	$(call level_env,$(1)) $(call layout,flow/fill.tcl,build/$(1)/fill.log)
 build/$(1)/eco.odb build/$(1)/eco.def &: build/$(1)/fill.odb build/$(1)/eco.sig
-	$(call level_env,$(1)) ECO_MARGIN=$($(1)_ECO_MARGIN) $(call layout,flow/eco.tcl,build/$(1)/eco.log)
+	$(call level_env,$(1)) ECO_MARGIN=$($(1)_ECO_MARGIN) ECO_HOLD=$($(1)_ECO_HOLD) $(call layout,flow/eco.tcl,build/$(1)/eco.log)
 	$(call level_env,$(1)) ECO_APPLY=1 $(call layout,flow/eco.tcl,build/$(1)/eco_apply.log)
 build/$(1)/final.ss.summary.txt build/$(1)/final.ff.summary.txt build/$(1)/final.v build/$(1)/final.ss.spef \
   build/$(1)/final.ff.spef &: build/$(1)/eco.odb build/$(1)/final_report.sig
@@ -126,6 +131,7 @@ image-$(1): build/$(1)/detail_place.png
 cts-$(1): build/$(1)/cts.odb
 global-route-$(1): build/$(1)/global_route.odb
 detail-route-$(1): build/$(1)/detail_route.odb
+route-fix-$(1): build/$(1)/route_fix.odb
 fill-$(1): build/$(1)/final.def
 eco-$(1): build/$(1)/eco.def
 routed-report-$(1): build/$(1)/final.ss.summary.txt
@@ -135,14 +141,19 @@ early-$(1): build/$(1)/detail_place.def
 clean-$(1):
 	rm -f $(foreach s,$(STAGES),build/$(1)/$(s).odb) build/$(1)/final.def build/$(1)/final.gds build/$(1)/synth.v build/$(1)/*.sig
 .PHONY: synth-$(1) floorplan-$(1) macros-$(1) pins-$(1) grid-$(1) scan-$(1) global-place-$(1) place-$(1) report-$(1) image-$(1) early-$(1) \
-  cts-$(1) global-route-$(1) detail-route-$(1) fill-$(1) eco-$(1) routed-report-$(1) gds-$(1)
+  cts-$(1) global-route-$(1) detail-route-$(1) route-fix-$(1) fill-$(1) eco-$(1) routed-report-$(1) gds-$(1)
 endef
 $(foreach level,part top,$(eval $(call stage_rules,$(level))))
 
 # views of the routed partition for the top, one corner a session
 SIG_part/abstract = flow/abstract.tcl flow/views.tcl constraints/nce_part.func.sdc
+# the slow session writes the LEF after its Liberty, which is then marked as made with it, or the slow view
+# would look older than the LEF and remake both, and the whole top after them, on every call
 build/part/nce_part.lef: build/part/fill.odb build/part/abstract.sig
 	$(call level_env,part) CORNER=SS $(call layout,flow/abstract.tcl,build/part/abstract.ss.log)
+	touch build/part/nce_part.ss.lib build/part/nce_part.ss.latency
+build/part/nce_part.ss.lib: build/part/nce_part.lef
+	@test -f $@
 build/part/nce_part.%.lib: build/part/nce_part.lef
 	$(call level_env,part) CORNER=$(shell echo $* | tr a-z A-Z) $(call layout,flow/abstract.tcl,build/part/abstract.$*.log)
 abstract-part: build/part/nce_part.lef build/part/nce_part.ss.lib build/part/nce_part.tt.lib build/part/nce_part.ff.lib

@@ -1,7 +1,7 @@
 set_thread_count 8
 set read_physical 0
 source flow/views.tcl
-read_db $::env(BUILD)/detail_route.odb
+read_db $::env(BUILD)/route_fix.odb
 
 # every row filled, taps kept
 filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
