@@ -56,7 +56,10 @@ def main():
         if cell.name != args.top and cell.parent_cells() == 0:
             print(f"error: orphan cell {cell.name}")
             errors += 1
-    out.write(args.out)
+    # without the writer's timestamps the same layout always gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    out.write(args.out, options)
     print(f"wrote {args.out}")
     return 1 if errors else 0
 
