@@ -32,30 +32,15 @@ read_sdc constraints/$::env(DESIGN).func.sdc
 
 # clock balance on extracted wires
 # the aclk delay chain was sized at the clock tree stage on placement estimates, and the routed tree can
-# land the two clocks' mean register arrivals apart. Its buffers move one threshold at a time, lower when
-# aclk is late and higher when it is early, while that brings the means closer, and stop within 5 ps.
-proc mean_register_arrival {clock} {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    set inst [get_cells -of_objects $pin]
-    if {[get_property $inst is_macro] || [get_property $inst is_memory] || [get_property $inst is_clock_gate]} continue
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    if {$early eq "" || $late eq ""} continue
-    set total [expr {$total + ($early + $late) / 2.0}]
-    incr count
-  }
-  expr {$count ? $total / $count : 0.0}
-}
-
+# land the two clocks' mean register arrivals apart at SS. Its buffers move one threshold at a time, lower
+# when aclk is late and higher when it is early, while that brings the means closer, and stop within 5 ps.
 set swapped {}
 set chain [lsort -dictionary [lmap inst [$block getInsts] {
   if {![string match clkdelay_aclk* [$inst getName]]} continue
   $inst getName
 }]]
 if {[llength $chain] > 0} {
-  set gap [expr {[mean_register_arrival aclk] - [mean_register_arrival clk]}]
+  set gap [expr {[mean_clock_arrival aclk SS] - [mean_clock_arrival clk SS]}]
   puts [format "clock balance: aclk %+.1f ps from clk before the eco, %d buffers in its delay chain" $gap [llength $chain]]
   foreach name $chain {
     if {abs($gap) <= 5.0} break
@@ -71,7 +56,7 @@ if {[llength $chain] > 0} {
     }
     if {$target eq ""} continue
     $inst swapMaster [$db findMaster $target]
-    set new_gap [expr {[mean_register_arrival aclk] - [mean_register_arrival clk]}]
+    set new_gap [expr {[mean_clock_arrival aclk SS] - [mean_clock_arrival clk SS]}]
     if {abs($new_gap) >= abs($gap)} {
       $inst swapMaster [$db findMaster $master]
       break
