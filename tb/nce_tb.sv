@@ -823,6 +823,7 @@ module nce_tb;
 
   task automatic test_resets();
     int unusable_before;
+    int taken_before;
 
     // clean slot
     run_script(0);
@@ -893,7 +894,34 @@ module nce_tb;
     // next slot keeps the active settings
     phase = 4;
     wait_group(3);
-    idle_checks(4'b0001, 3'b000);
+    wait_quiet(200);
+    reg_expect(REG_STATUS, 32'h0000_0040, 32'hFFFF_FFFF, "STATUS when idle");
+    reg_expect(REG_ERROR, 32'h0, 32'hFFFF_FFFF, "ERROR");
+    reg_expect(REG_UNUSABLE, 32'(unusable_seen[15:0]), 32'hFFFF_FFFF, "UNUSABLE count");
+
+    // rst_n over one clock edge in a data-free slot whose counts clip. the beats in flight are
+    // dropped, so no OVERFLOW may follow a clear that lands during the reset
+    run_script(4);
+    taken_before = u_grid.accepted;
+    phase = 5;
+    while (u_grid.accepted == taken_before) begin
+      @(posedge clk);
+    end
+    // rst_n clears the active copies, so COMMIT is set again once this slot has started
+    wait_cycles(20);
+    run_script(5);
+    wait_marks(1'b0, 2);
+    reg_expect(REG_ERROR, 32'h4, 32'h4, "ERROR after the counts clipped");
+    assert_clk_reset();
+    fork
+      reg_write(REG_ERROR, 32'h4);
+    join_none
+    u_grid.skip_gate = 6;
+    u_est.skip_gate = 6;
+    release_clk_reset();
+    phase = 6;
+    wait_group(4);
+    idle_checks(4'b0100, 3'b000);
   endtask
 
   task automatic test_events();

@@ -414,13 +414,33 @@ def case_resets():
 
     passes, _ = residual_slot(case, 0, second, 5, [3, 12])
     add_symbols(case, passes, gate=4)
+
+    # a data-free slot cut by rst_n over one clock edge in its seventh pass, after every count has
+    # clipped at 255 in the sixth, then a short slot of the same context. the mark at beat 12 leaves
+    # time to read ERROR, so that the pulse falls in the middle of the pass
+    full = context(n_rb=16, bundle_code=2, source=nm.SOURCE_DATA_FREE, start_rb=(4, 8, 12), d=0, d_last=0,
+                   w_self=128, w_side=64, store_base=48, reorder_base=200)
+    case.configure(4, 2, full)
+    case.write(5, nm.commit_offset(2), 1)
+    masks = [[1] * (12 * full.n_rb) for _ in range(7)]
+    passes, _ = data_free_slot(case, 2, full, 6, masks, expect=False, sigma=60)
+    # a 4-RB bundle takes 48 elements a pass
+    assert 5 * 48 < nm.COUNT_MAX < 6 * 48
+    for grid in passes:
+        case.add_grid(grid, gate=5)
+    case.grid[len(case.grid) - full.pass_beats + 12][1] |= FLAG_MARK
+    passes, (_, result) = data_free_slot(case, 2, full, 7, masks[:2], sigma=60)
+    assert not result.overflow
+    for grid in passes:
+        case.add_grid(grid, gate=6)
     return case
 
 
 def case_events():
     case = Case("events", 606)
+    # every slot of the run takes store words 25 to 27 again, each after the slot start has cleared them
     ctx = context(n_rb=24, bundle_code=1, start_rb=(6, 12, 18), d=2, d_last=2, w_self=128, w_side=64, n_id=5,
-                  cover=0b0010_0000, port_en=3)
+                  cover=0b0010_0000, port_en=3, store_base=25)
 
     # register file rules on context 3 and unmapped addresses
     ID = nm.ID_VALUE
