@@ -103,7 +103,9 @@ those of the top-level testbench.
      - The partition's run is fed at the landings of the top's M8 straps, at
        most 20 um apart, and the top's run at bumps at most 50 um apart per
        rail.
-     - the first power and IR run (not yet run)
+     - sign-off's drop check at both levels, commit ``0714917``: partition
+       0.73% fed at 612 landings per rail, top 1.36% fed at bumps 50 um
+       apart per rail
    * - DR-12
      - clk and aclk are not declared related, and every register access
        shows as an unlisted crossing.

@@ -879,8 +879,10 @@ RTL freeze
 The RTL is frozen at commit ``10ae977``, the last RTL change, which opens the
 base FIFO banks whenever they are free so that no input port reaches a clock
 gate. The outlines below are those of the first full pass of both levels
-(commit ``e7d6818``). From here an RTL change needs a reason from a report, a
-review finding or a failing test, and its commit names that reason.
+(commit ``e7d6818``), except the top's core, which commit ``a257d3a`` moved two
+rows inside the unchanged die because rails on the die edge got no vias. From
+here an RTL change needs a reason from a report, a review finding or a failing
+test, and its commit names that reason.
 
 .. list-table:: Outlines at RTL freeze
    :header-rows: 1
@@ -896,9 +898,10 @@ review finding or a failing test, and its commit names that reason.
      - 61.8% at the floorplan, 64.7% routed
    * - ``nce_top``
      - 428.65 x 415.80
-     - the whole die, rows from edge to edge
-     - 88.9% placed and 89.7% routed, the four partitions counted as
-       macros; the base is 20 um tall, the column 57.44 um wide and the
+     - 428.65 x 414.72, two rows inside the die at the south and north
+       edges
+     - 89.4% placed and 90.1% routed, the four partitions counted as
+       macros; the base is 19.5 um tall, the column 57.44 um wide and the
        channel between the partitions of a column 10.8 um
 
 Port budgets

@@ -26,54 +26,54 @@ are typical only.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Estimate pass, 414 beats at 273 RB | at most 416 cycles | 414 cycles | CI run, commit a8375bf |
-| Testbench, twelve runs at each level | all pass | 12 of 12 pass at both levels | CI run, commit a8375bf |
-| Line and branch coverage | at least 90% | top 99.9% and 99.3%; partition 100% and 100% | CI run, commit a8375bf; sign-off coverage check, commit 017aece |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | top 29 of 30 and 18 of 20; partition 28 of 30 and 16 of 20 | CI run, commit a8375bf; sign-off mutants check, commit 017aece |
-| Partition cells (L = 2) | estimate 66,000, ceiling 132,000 | 69,035 synthesized | sign-off, commit e7d6818 |
-| Spine cells | estimate 30,000, ceiling 60,000 | 54,773 synthesized | flow synthesis, commit e7d6818 |
-| Partition setup and hold, extracted, func and shift, SS, TT and FF | no violation | setup +1.0 ps (SS), hold +12.0 ps (FF) | sign-off, commit e7d6818 |
-| Top setup and hold, extracted, func and shift, SS, TT and FF | no violation | setup -3.6 ps on 1 endpoint (func SS), hold +0.1 ps (FF); after the ECO +29.5 ps in the flow's extraction, not yet run through sign-off | sign-off, commit e7d6818; flow, commit a8375bf |
-| Flat timing across both levels, extracted, func and shift, SS and FF | no violation | setup +0.9 ps (func SS), hold +1.7 ps (FF) | flat timing after the ECO, commit a8375bf |
-| Clock skew at port registers | 5% of the period or 30 ps of the mean (sign-off) | partition 14.3 ps; top 19.1 ps clk, 5.1 ps aclk | sign-off, commit e7d6818; clock check, commit a8375bf |
-| clk and aclk insertion delay | equal | aclk 21.9 ps later than clk at SS (own limit 15 ps, open) | clock check, commit a8375bf |
+| Estimate pass, 414 beats at 273 RB | at most 416 cycles | 414 cycles | sign-off, commit 0714917 |
+| Testbench, twelve runs at each level | all pass | 12 of 12 pass at both levels | sign-off, commit 0714917 |
+| Line and branch coverage | at least 90% | top 99.9% and 99.3%; partition 100% and 100% | CI run, commit a8375bf; sign-off, commit 0714917 |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | top 29 of 30 and 18 of 20; partition 29 of 30 and 17 of 20 | sign-off mutants check, commit 2b080a8 |
+| Partition cells (L = 2) | estimate 66,000, ceiling 132,000 | 69,035 synthesized | sign-off, commit 0714917 |
+| Spine cells | estimate 30,000, ceiling 60,000 | 54,773 synthesized | flow synthesis, commit 0714917 |
+| Partition setup and hold, extracted, func and shift, SS, TT and FF | no violation | setup +4.2 ps (SS), hold +11.2 ps (FF) | sign-off, commit 0714917 |
+| Top setup and hold, extracted, func and shift, SS, TT and FF | no violation | setup +27.5 ps (SS), hold +6.0 ps (FF) | sign-off, commit 0714917 |
+| Flat timing across both levels, extracted, func and shift, SS and FF | no violation | setup +4.0 ps (func SS), hold +9.3 ps (FF) | flat timing, commit 0714917 |
+| Clock skew at port registers | 5% of the period or 30 ps of the mean (sign-off) | partition 14.3 ps; top 32.5 ps clk, 5.1 ps aclk (own check, spread of port registers) | sign-off, commit e7d6818; clock check, commit 0714917 |
+| clk and aclk insertion delay | equal | aclk 2.9 ps after clk at SS (own limit 15 ps) | clock check, commit 0714917 |
 | Partition utilization | 62% at the floorplan | 61.8% floorplan, 64.7% routed | sign-off, commit e7d6818 |
-| Channel between partitions | at most 12 um | 10.75 um | floorplan check, commit e7d6818 |
-| SLVT share | at most 28% a level | partition 8.7%, top 6.8% placed | floorplan checks, commit e7d6818 |
-| Latency, south pins to the farthest partition's input register | at most 4 cycles | 4 registers | floorplan check, commit e7d6818 |
-| Routing | no overflow, no router violation | partition 0 and 0; top 0 overflow, 3 router violations (open) | flow, commit e7d6818 |
-| Static IR drop | 1% partition, 2% top (of 3% per rail) | partition 0.91% fed at the top's landings; top 3.55% VDD and 213% VSS at bumps (open) | sign-off, commit e7d6818 |
-| DRC and LVS | clean | partition clean; top LVS clean, DRC not finished (143 of 362 windows when the run was stopped) | sign-off, commit e7d6818 |
-| Sign-off in every mode at SS and FF | SIGNOFF PASS at both levels | not signed off: partition FAIL (coverage, mutants, record; the first two pass alone since 017aece); top stopped before its verdict, with structure, slack, IR and routing failed and four timing checks past the time-out | sign-off, commit e7d6818 |
+| Channel between partitions | at most 12 um | 10.80 um | floorplan check, commit 0714917 |
+| SLVT share | at most 28% a level | partition 8.7%, top 6.3% placed | floorplan checks, commits e7d6818 and 0714917 |
+| Latency, south pins to the farthest partition's input register | at most 4 cycles | 4 registers | floorplan check, commit 0714917 |
+| Routing | no overflow, no router violation | partition 0 and 0; top 0 and 0 | sign-off routing check, commit 0714917 |
+| Static IR drop | 1% partition, 2% top (of 3% per rail) | partition 0.73% fed at the top's 612 landings per rail; top 1.36% VDD and 0.91% VSS at bumps | sign-off, commit 0714917 |
+| DRC and LVS | clean | partition clean; top LVS clean, DRC fails 3 rules on 362 of 1,806 windows (1,281 M6 width and 210 V7 enclosure markers at the grid's M5-to-M8 via stacks, 6 V0 markers in spine cells; open) | sign-off, commit 0714917 |
+| Sign-off in every mode at SS and FF | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top not signed off, failing DRC alone | sign-off, commit 0714917 |
 
 ## What is closed and what is open
 
 Closed: the RTL of both levels at full size, frozen at commit 10ae977 with the outlines in the plan's
-RTL freeze section (partition die 185.60 x 192.24 um, core 183.44 x 190.08 um; top die and core
-428.65 x 415.80 um); the reference model and the self-checking testbench; both levels built to GDS at
-full size with scan, clock trees, routing, fill and the assembled GDS of the top; the partition's timing
-views written one corner a session from constraints without port drivers; the drop analysis fed at the
-top's strap landings and at bumps; flat timing across the hierarchy; an ECO stage that moves the cells of
-near-critical setup paths to a lower threshold on the routed database.
+RTL freeze section (partition die 185.60 x 192.24 um, core 183.44 x 190.08 um; top die 428.65 x 415.80
+um, core 428.65 x 414.72 um since commit a257d3a); the reference model and the self-checking testbench;
+both levels built to GDS at full size with scan, clock trees, routing, a route-fix stage, fill, an ECO
+stage and the assembled GDS of the top; the partition's timing views written one corner a session from
+constraints without port drivers; the drop analysis fed at the top's strap landings and at bumps; flat
+timing across the hierarchy; clk and aclk balanced on extracted wires by the ECO stage.
 
-The first whole sign-off runs (runs/first_signoff.rst) are recorded with their failures, and each
-failure is listed in signoff/pending or was fixed by a later commit and checked again by the failing
-check alone. Open items, with their figures in signoff/pending:
+The partition is signed off: its whole sign-off run gave SIGNOFF PASS with 28 checks passed (commit
+0714917). The top's last sign-off (runs/top_grid_route.rst) ran every check but DRC in one run and DRC
+in a second run beside it, because DRC alone takes over an hour at the top. The first run's only
+failures were pending rows under which nothing failed any more (routing, drop, slack, clocks, sdc,
+constrained, exceptions, record), and levels passed when run again once the partition's run had
+finished. DRC found markers in three rules that stock blocks keep clean.
 
-- the top's routing: three router violations at the south edge and at reorder-buffer pins;
-- the top's static IR drop: 3.55% on VDD over the 2% share, and 213% on VSS from the bottom row, whose
-  VSS rail lies on the die edge because the top's core is the whole die (a core margin and more metal in
-  the top's mesh are the next work);
-- the top's setup miss of 3.6 ps on one endpoint, mended by the ECO stage in the flow's extraction and in
-  flat timing but not yet checked by sign-off;
-- the top's timing audit (sdc, exceptions, constrained, clocks), which ran past sign-off's time-out, and
-  the top's DRC, which was stopped unfinished;
-- the levels check, which needs a passing run of the partition, and the record check at both levels,
-  which needs a run made with `--record`;
-- clk and aclk insertion delay 21.9 ps apart on extracted wires (own limit 15 ps), and the partitions'
-  registers 13 to 45 ps after the top's in flat timing, which still passes;
-- surviving mutants: three at the top and six at the partition, with no spec-visible test yet
-  (runs/mutants_coverage.rst, runs/first_signoff.rst).
+Open items (the first stands in signoff/pending):
+
+- the top's DRC: M6 pads 1.6 um long in the via stacks from the M5 straps to the M8 straps break the
+  640 nm M6 width rule (1,281 markers) and V7's enclosure by M7 (210), and six V0 markers lie inside
+  spine cells. The stacks need via arrays of at most about 0.6 um along the M8 straps, which changes the
+  grid and calls for a new top build and sign-off run;
+- the partition's timing views are written from its filled database, before its ECO stage swaps 89
+  cells to a lower threshold, so the views are slightly slower than the final partition; flat timing of
+  the final netlists passes (setup +4.0 ps, hold +9.3 ps);
+- surviving mutants: three at the top and four at the partition, each compared with the design at every
+  port over 85 runs without a difference that the specification fixes (runs/mutants_coverage.rst).
 
 The design is not signed off.
 
@@ -89,7 +89,7 @@ router violation count and the routed slack of each level; the early sign-off of
 floorplan and scan checks; the reset and scan shift simulations and the equivalence proofs on each
 level's last netlist; the clock checks and flat timing. A miss that signoff/pending lists passes as open.
 The clean run of commit a8375bf passed all 25 steps in 51 minutes on 15 cores, with the top's sign-off
-running beside it (one step open: the clk and aclk offset).
+running beside it. The top's flow now takes about 25 minutes from synthesis to GDS.
 
 `make signoff` builds both levels to GDS, runs the sign-off command on each, one after the other, and
 the own checks. Single steps: `make part` and `make top-routed` (synthesis to GDS under build/part and
