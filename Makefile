@@ -30,6 +30,7 @@ top_FILES = $(TOP_FILES)
 
 level_env = DESIGN=$($(1)_DESIGN) BUILD=build/$(1) MEMORIES="$($(1)_MEMORIES)" BLOCKS="$($(1)_BLOCKS)" \
   TOP_LAYER=$($(1)_TOP_LAYER) PLACE_DENSITY=$($(1)_DENSITY) IMAGE_RESOLUTION=$($(1)_IMAGE) \
+  ECO_MARGIN=$($(1)_ECO_MARGIN) ECO_HOLD=$($(1)_ECO_HOLD) \
   PILOT_MACROS="*u_pilot_buffer*" ESTIMATE_MACROS="*u_estimate_buffer*" STORE_MACROS="*u_accum*"
 
 STAGES := floorplan macros pins grid scan global_place detail_place cts global_route detail_route route_fix fill eco
@@ -42,10 +43,12 @@ part: build/part/placed.summary.txt build/part/detail_place.png build/part/nce_p
 top: build/top/placed.summary.txt build/top/detail_place.png
 top-routed: top build/top/final.gds build/top/final.ss.summary.txt
 
-# a signature changes only when the content of its inputs does, so that a touched file rebuilds nothing
+# a signature changes only when the content of its inputs or the level's settings do, so that a touched file
+# rebuilds nothing
 build/%.sig: FORCE
 	@mkdir -p $(@D)
-	@cat $(SIG_$*) | sha256sum > $@.new
+	@{ cat $(SIG_$*); $(if $(filter-out synth,$(notdir $*)),echo '$(call level_env,$(firstword $(subst /, ,$*)))';) } \
+	  | sha256sum > $@.new
 	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
 
 SIG_part/synth = $(part_FILES) tools/synth.tcl constraints/nce_part.func.sdc
@@ -104,7 +107,7 @@ build/$(1)/route_fix.odb: build/$(1)/detail_route.odb build/$(1)/route_fix.sig
 build/$(1)/fill.odb build/$(1)/final.def &: build/$(1)/route_fix.odb build/$(1)/fill.sig
 	$(call level_env,$(1)) $(call layout,flow/fill.tcl,build/$(1)/fill.log)
 build/$(1)/eco.odb build/$(1)/eco.def &: build/$(1)/fill.odb build/$(1)/eco.sig
-	$(call level_env,$(1)) ECO_MARGIN=$($(1)_ECO_MARGIN) ECO_HOLD=$($(1)_ECO_HOLD) $(call layout,flow/eco.tcl,build/$(1)/eco.log)
+	$(call level_env,$(1)) $(call layout,flow/eco.tcl,build/$(1)/eco.log)
 	$(call level_env,$(1)) ECO_APPLY=1 $(call layout,flow/eco.tcl,build/$(1)/eco_apply.log)
 build/$(1)/final.ss.summary.txt build/$(1)/final.ff.summary.txt build/$(1)/final.v build/$(1)/final.ss.spef \
   build/$(1)/final.ff.spef &: build/$(1)/eco.odb build/$(1)/final_report.sig
@@ -149,7 +152,7 @@ $(foreach level,part top,$(eval $(call stage_rules,$(level))))
 SIG_part/abstract = flow/abstract.tcl flow/views.tcl constraints/nce_part.func.sdc
 # the slow session writes the LEF after its Liberty, which is then marked as made with it, or the slow view
 # would look older than the LEF and remake both, and the whole top after them, on every call
-build/part/nce_part.lef: build/part/fill.odb build/part/abstract.sig
+build/part/nce_part.lef: build/part/eco.odb build/part/abstract.sig
 	$(call level_env,part) CORNER=SS $(call layout,flow/abstract.tcl,build/part/abstract.ss.log)
 	touch build/part/nce_part.ss.lib build/part/nce_part.ss.latency
 build/part/nce_part.ss.lib: build/part/nce_part.lef

@@ -1,7 +1,7 @@
 set_thread_count 8
 set read_physical 0
 source flow/views.tcl
-read_db $::env(BUILD)/fill.odb
+read_db $::env(BUILD)/eco.odb
 set ::clock_tree_built 1
 
 # the model is written without port drivers, which it would otherwise count into every arc
