@@ -12,6 +12,7 @@ TOP_FILES ?= $(if $(wildcard designs/nce_top.json),$(call json_files,designs/nce
 part_DESIGN := nce_part
 part_MEMORIES := fakeram_256x64 fakeram7_64x256
 part_BLOCKS :=
+part_BOTTOM_LAYER := M1
 part_TOP_LAYER := M5
 part_DENSITY := 0.65
 part_IMAGE := 0.2
@@ -21,6 +22,8 @@ part_FILES = $(PART_FILES)
 top_DESIGN := nce_top
 top_MEMORIES := fakeram_256x128
 top_BLOCKS := nce_part
+# the top's router leaves M1 to the cells, since its M1 patches on pins crossed the cells' own V0 contacts
+top_BOTTOM_LAYER := M2
 top_TOP_LAYER := M7
 top_DENSITY := 0.60
 top_IMAGE := 0.25
@@ -29,7 +32,7 @@ top_ECO_HOLD := 12
 top_FILES = $(TOP_FILES)
 
 level_env = DESIGN=$($(1)_DESIGN) BUILD=build/$(1) MEMORIES="$($(1)_MEMORIES)" BLOCKS="$($(1)_BLOCKS)" \
-  TOP_LAYER=$($(1)_TOP_LAYER) PLACE_DENSITY=$($(1)_DENSITY) IMAGE_RESOLUTION=$($(1)_IMAGE) \
+  BOTTOM_LAYER=$($(1)_BOTTOM_LAYER) TOP_LAYER=$($(1)_TOP_LAYER) PLACE_DENSITY=$($(1)_DENSITY) IMAGE_RESOLUTION=$($(1)_IMAGE) \
   ECO_MARGIN=$($(1)_ECO_MARGIN) ECO_HOLD=$($(1)_ECO_HOLD) \
   PILOT_MACROS="*u_pilot_buffer*" ESTIMATE_MACROS="*u_estimate_buffer*" STORE_MACROS="*u_accum*"
 

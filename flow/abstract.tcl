@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 set timing_model 1
 read_sdc constraints/nce_part.func.sdc
 source $platform/setRC.tcl
-set_routing_layers -signal M1-$::env(TOP_LAYER)
+set_routing_layers -signal $::env(BOTTOM_LAYER)-$::env(TOP_LAYER)
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 write_timing_model -library_name nce_part_[string tolower $corner] $::env(BUILD)/nce_part.[string tolower $corner].lib

@@ -5,7 +5,7 @@ source flow/views.tcl
 read_db $::env(BUILD)/detail_place.odb
 read_sdc constraints/$::env(DESIGN).func.sdc
 source $platform/setRC.tcl
-set_routing_layers -signal M1-$::env(TOP_LAYER)
+set_routing_layers -signal $::env(BOTTOM_LAYER)-$::env(TOP_LAYER)
 
 # clock wires on M5, whose resistance is a third of what the platform assumes for clocks
 set_wire_rc -clock -layer M5

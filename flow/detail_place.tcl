@@ -4,7 +4,7 @@ source flow/views.tcl
 read_db $::env(BUILD)/global_place.odb
 read_sdc constraints/$::env(DESIGN).func.sdc
 source $platform/setRC.tcl
-set_routing_layers -signal M1-$::env(TOP_LAYER)
+set_routing_layers -signal $::env(BOTTOM_LAYER)-$::env(TOP_LAYER)
 estimate_parasitics -placement
 
 # slew, capacitance and fanout, then setup

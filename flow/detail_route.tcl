@@ -8,9 +8,9 @@ set ::clock_tree_built 1
 read_sdc constraints/$::env(DESIGN).func.sdc
 source $platform/setRC.tcl
 use_extraction_rules $platform/rcx_patterns.rules
-set_routing_layers -signal M1-$::env(TOP_LAYER)
+set_routing_layers -signal $::env(BOTTOM_LAYER)-$::env(TOP_LAYER)
 
-detailed_route -output_drc $::env(BUILD)/detail_route.drc.rpt -bottom_routing_layer M1 \
+detailed_route -output_drc $::env(BUILD)/detail_route.drc.rpt -bottom_routing_layer $::env(BOTTOM_LAYER) \
   -top_routing_layer $::env(TOP_LAYER) -verbose 1
 
 # setup and hold on the extracted wires

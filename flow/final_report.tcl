@@ -5,7 +5,7 @@ read_db $::env(BUILD)/eco.odb
 set ::clock_tree_built 1
 read_sdc constraints/$::env(DESIGN).func.sdc
 source $platform/setRC.tcl
-set_routing_layers -signal M1-$::env(TOP_LAYER)
+set_routing_layers -signal $::env(BOTTOM_LAYER)-$::env(TOP_LAYER)
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 # netlist and parasitics

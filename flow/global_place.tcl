@@ -4,7 +4,7 @@ source flow/views.tcl
 read_db $::env(BUILD)/scan.odb
 read_sdc constraints/$::env(DESIGN).func.sdc
 source $platform/setRC.tcl
-set_routing_layers -signal M1-$::env(TOP_LAYER)
+set_routing_layers -signal $::env(BOTTOM_LAYER)-$::env(TOP_LAYER)
 
 # pin registers of the top at their pins
 set pin_registers {}

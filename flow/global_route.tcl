@@ -7,7 +7,7 @@ set ::clock_tree_built 1
 read_sdc constraints/$::env(DESIGN).func.sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
-set_routing_layers -signal M1-$::env(TOP_LAYER)
+set_routing_layers -signal $::env(BOTTOM_LAYER)-$::env(TOP_LAYER)
 
 # the route must end without overflow, and the report is written only where some is left
 file delete -force $::env(BUILD)/global_route.congestion.rpt

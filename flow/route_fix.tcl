@@ -7,7 +7,7 @@ read_db $::env(BUILD)/detail_route.odb
 set ::clock_tree_built 1
 read_sdc constraints/$::env(DESIGN).func.sdc
 source $platform/setRC.tcl
-set_routing_layers -signal M1-$::env(TOP_LAYER)
+set_routing_layers -signal $::env(BOTTOM_LAYER)-$::env(TOP_LAYER)
 set block [ord::get_db_block]
 
 # leftover router violations
@@ -84,7 +84,7 @@ for {set round 0} {$round < 3} {incr round} {
     }
   }
   set report $::env(BUILD)/route_fix.drc.rpt
-  detailed_route -output_drc $report -bottom_routing_layer M1 -top_routing_layer $::env(TOP_LAYER) -verbose 1
+  detailed_route -output_drc $report -bottom_routing_layer $::env(BOTTOM_LAYER) -top_routing_layer $::env(TOP_LAYER) -verbose 1
   detailed_route -check_only -output_drc $report
 }
 

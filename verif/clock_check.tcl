@@ -8,7 +8,7 @@ if {![file exists $database]} {
 }
 read_db $database
 source $platform/setRC.tcl
-set_routing_layers -signal M1-$::env(TOP_LAYER)
+set_routing_layers -signal $::env(BOTTOM_LAYER)-$::env(TOP_LAYER)
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set ::clock_tree_built 1
 read_sdc constraints/$::env(DESIGN).func.sdc
