@@ -737,11 +737,16 @@ between them are placed in the base at the pin's own position, so that the
 input budgets are spent on the short path from the pin and the path to the
 column takes a whole cycle.
 
-Signal routing uses M1 to M5 in the partitions and M1 to M7 at the top, which
-crosses the partitions on M6 and M7. The top's power grid is on M8 and M9. A
+Signal routing uses M1 to M5 in the partitions and M2 to M7 at the top, which
+crosses the partitions on M6 and M7. The top's router leaves M1 to the cells,
+because its M1 patches on cell pins crossed the cells' own V0 contacts, which
+the kit's rules forbid (V0.M1.AUX.3). The top's power grid is on M8 and M9. A
 partition's grid ends in M5 straps, which are its supply pins, and the top's
 M8 straps cross each partition at most 20 um apart and land on them through
-M6 and M7. The M8 pitch is one eighteenth of the partition's height (10.68 um),
+M6 and M7. An M6 pad may be at most 0.64 um wide across its direction, so
+each landing is two via stacks 0.8 um apart along the 1.6 um M8 strap, each
+with eight rows of cuts on 0.6 um pads, which gives 16 cuts a level where one
+full-width array would give 20. The M8 pitch is one eighteenth of the partition's height (10.68 um),
 and each VSS and VDD pair is centred on the lower edge of the south
 partitions, so that pairs cross every partition strap at both of its ends and
 in its middle. The north partitions stand one partition height and a 10.8 um
@@ -764,8 +769,8 @@ made at build time, and add these figures alone. Every power and IR figure is
 an estimate.
 
 A landing point is the centre of a crossing between a top M8 strap and a
-partition M5 strap of the same net, where the via stack stands in the top's
-grid. The M8 straps cross the south and north pairs at slightly different
+partition M5 strap of the same net, where the two via stacks stand in the
+top's grid, 0.4 um on either side of the point. The M8 straps cross the south and north pairs at slightly different
 heights, so each rail takes the points of the instance with the fewest
 landings or, at equal counts, with the strap point farthest from a landing
 (VDD as in P2, VSS as in P0, 612 points each). The bumps stand on a 25 um grid over the die with

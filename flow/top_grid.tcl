@@ -38,16 +38,90 @@ add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing 
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch 8.0 -offset 4.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # partitions
 define_pdn_grid -name partitions -macro -cells nce_part -halo {0 0 0 0}
-add_pdn_connect -grid partitions -layers {M8 M5} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partitions -layers {M8 M5} -cut_pitch {0.078 0.078} -max_rows 8
 
 # reorder memories, from the M5 straps through their M4 pins
 define_pdn_grid -name memories -macro -cells fakeram_256x128 -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen
+
+# M6 may be at most 0.64 um wide across its direction, so a stack from M5 to the 1.6 um M8 strap takes eight
+# rows of cuts (0.6 um pads), and each one is replaced by two such stacks 0.8 um apart, which gives back most of
+# the cuts of a full-width array
+set twin_offset [expr {round(0.4 * $dbu)}]
+set twin_vias [dict create]
+proc twin_via {via} {
+  global block twin_vias
+  if {[[$via getTopLayer] getName] ne "M8"} {
+    return $via
+  }
+  set name [$via getName]
+  if {[dict exists $twin_vias $name]} {
+    return [dict get $twin_vias $name]
+  }
+
+  # the M8 enclosure shrinks from the strap's width to 0.1 um beyond the cuts
+  set reach 0
+  foreach box [$via getBoxes] {
+    if {[[$box getTechLayer] getType] eq "CUT"} {
+      set reach [expr {max($reach, [$box yMax], -[$box yMin])}]
+    }
+  }
+  set twin [odb::dbVia_create $block ${name}_twin]
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {[$layer getName] eq "M8"} {
+      odb::dbBox_create $twin $layer [$box xMin] [expr {-$reach - 100}] [$box xMax] [expr {$reach + 100}]
+    } else {
+      odb::dbBox_create $twin $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+  dict set twin_vias $name $twin
+  return $twin
+}
+
+set twin_count 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    set stack {}
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getBlockVia]
+        if {$via ne "NULL" && [[$via getBottomLayer] getName] in {M5 M6 M7}} {
+          lappend stack $sbox
+        }
+      } elseif {[[$sbox getTechLayer] getName] eq "M6"} {
+        lappend stack $sbox
+      }
+    }
+    foreach sbox $stack {
+      if {[$sbox isVia]} {
+        set via [twin_via [$sbox getBlockVia]]
+        set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+        set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+        foreach shift [list -$twin_offset $twin_offset] {
+          odb::dbSBox_create $swire $via $x [expr {$y + $shift}] STRIPE
+        }
+      } else {
+        foreach shift [list -$twin_offset $twin_offset] {
+          odb::dbSBox_create $swire [$sbox getTechLayer] [$sbox xMin] [expr {[$sbox yMin] + $shift}] \
+            [$sbox xMax] [expr {[$sbox yMax] + $shift}] STRIPE
+        }
+      }
+      odb::dbSBox_destroy $sbox
+      incr twin_count
+    }
+  }
+}
+if {$twin_count == 0} {
+  error "no via stack from M5 to M8 was found"
+}
+puts "M5 to M8: $twin_count stack shapes doubled"
+
 write_db $::env(BUILD)/grid.odb
