@@ -165,6 +165,33 @@ build/part/nce_part.%.lib: build/part/nce_part.lef
 abstract-part: build/part/nce_part.lef build/part/nce_part.ss.lib build/part/nce_part.tt.lib build/part/nce_part.ff.lib
 .PHONY: abstract-part
 
+# hand-off views of the top for chip integration
+SIG_top/abstract = flow/abstract.tcl flow/views.tcl constraints/nce_top.func.sdc
+build/top/nce_top.lef: build/top/eco.odb build/top/abstract.sig
+	$(call level_env,top) CORNER=SS $(call layout,flow/abstract.tcl,build/top/abstract.ss.log)
+	touch build/top/nce_top.ss.lib
+build/top/nce_top.ss.lib: build/top/nce_top.lef
+	@test -f $@
+build/top/nce_top.%.lib: build/top/nce_top.lef
+	$(call level_env,top) CORNER=$(shell echo $* | tr a-z A-Z) $(call layout,flow/abstract.tcl,build/top/abstract.$*.log)
+HANDOFF_VIEWS = build/top/final.gds build/top/nce_top.lef build/top/nce_top.ss.lib build/top/nce_top.tt.lib \
+  build/top/nce_top.ff.lib build/top/final.v build/top/final.ss.spef build/top/final.ff.spef build/part/final.v \
+  build/part/final.ss.spef build/part/final.ff.spef
+handoff: $(HANDOFF_VIEWS)
+	rm -rf build/handoff
+	mkdir -p build/handoff
+	cp build/top/final.gds build/handoff/nce_top.gds
+	cp build/top/nce_top.lef build/top/nce_top.ss.lib build/top/nce_top.tt.lib build/top/nce_top.ff.lib build/handoff
+	cp build/top/final.v build/handoff/nce_top.v
+	cp build/top/final.ss.spef build/handoff/nce_top.ss.spef
+	cp build/top/final.ff.spef build/handoff/nce_top.ff.spef
+	cp build/part/final.v build/handoff/nce_part.v
+	cp build/part/final.ss.spef build/handoff/nce_part.ss.spef
+	cp build/part/final.ff.spef build/handoff/nce_part.ff.spef
+	cp constraints/nce_top.func.sdc constraints/nce_top.shift.sdc build/handoff
+	cd build/handoff && sha256sum * > SHA256SUMS
+.PHONY: handoff
+
 # feed points of the drop analysis at both levels, from the top's grid: the landings of its straps on the
 # partition, and the bumps of the top
 power-sources: build/top/grid.odb
@@ -269,7 +296,7 @@ clock-check-part clock-check-top: clock-check-%:
 
 # the whole sign-off: both levels to GDS, the sign-off command on each, one at a time, and the own checks;
 # every step runs, and the target fails if any step did
-SIGNOFF_STEPS = part top-routed abstract-part power-views check-part check-top reset-sim
+SIGNOFF_STEPS = part top-routed abstract-part handoff power-views check-part check-top reset-sim
 signoff:
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do $(MAKE) $$step || failed=1; done; \

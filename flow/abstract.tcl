@@ -4,21 +4,30 @@ source flow/views.tcl
 read_db $::env(BUILD)/eco.odb
 set ::clock_tree_built 1
 
-# the model is written without port drivers, which it would otherwise count into every arc
+# the model is written without port drivers, which it would otherwise count into every arc, so they are
+# taken out of the constraints that it reads
 set timing_model 1
-read_sdc constraints/nce_part.func.sdc
+set sdc [open constraints/$::env(DESIGN).func.sdc]
+set text [read $sdc]
+close $sdc
+regsub -all -line {^\s*set_driving_cell .*$} $text {} text
+set sdc [open $::env(BUILD)/abstract.sdc w]
+puts -nonewline $sdc $text
+close $sdc
+read_sdc $::env(BUILD)/abstract.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $::env(BOTTOM_LAYER)-$::env(TOP_LAYER)
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
-write_timing_model -library_name nce_part_[string tolower $corner] $::env(BUILD)/nce_part.[string tolower $corner].lib
+set view $::env(BUILD)/$::env(DESIGN)
+write_timing_model -library_name $::env(DESIGN)_[string tolower $corner] $view.[string tolower $corner].lib
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $::env(BUILD)/nce_part.lef
+  write_abstract_lef -bloat_occupied_layers $view.lef
 }
 
 # mean clock arrival at the block's registers, which the top's clock tree subtracts from its own, with the
 # clock pin driven as the top drives it
 set_driving_cell -lib_cell BUFx12f_ASAP7_75t_L -pin Y [get_ports clk]
-set latency [open $::env(BUILD)/nce_part.[string tolower $corner].latency w]
+set latency [open $view.[string tolower $corner].latency w]
 puts $latency [format %.1f [mean_clock_arrival clk]]
 close $latency
