@@ -103,9 +103,9 @@ those of the top-level testbench.
      - The partition's run is fed at the landings of the top's M8 straps, at
        most 20 um apart, and the top's run at bumps at most 50 um apart per
        rail.
-     - sign-off's drop check at both levels, commit ``0714917``: partition
-       0.73% fed at 612 landings per rail, top 1.36% fed at bumps 50 um
-       apart per rail
+     - sign-off's drop check at both levels: partition 0.73% fed at 612
+       landings per rail (commit ``0714917``), top 1.56% on the worse rail
+       fed at bumps 50 um apart per rail (commit ``c879906``)
    * - DR-12
      - clk and aclk are not declared related, and every register access
        shows as an unlisted crossing.

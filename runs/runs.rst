@@ -188,10 +188,21 @@ Area is the standard-cell area without taps, fill and macros.
      - 0
      - 11,870
      - top_grid_route
+   * - ``28ececd``
+     - top
+     - route fix, ECO, whole sign-off
+     - +27.6
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - 12,080
+     - top_grid_drc
 
 The rows of ``7bd3aaa``, ``df4a701`` and ``c690772`` come from clean checkouts run as CI runs them
 (``bash .ci/run``); the partition's routed figures of ``df4a701`` and ``c690772`` are the flow's own report on
 extracted wires at SS and FF; the row of ``ec34ca4`` is sign-off's slack check. The rows of ``e7d6818``
 are whole sign-off runs, and the ECO row gives the flow's extraction and flat timing, since sign-off was not
 run again on it. The row of ``0714917`` is sign-off's run of every check but DRC, whose DRC ran alone beside
-it.
+it. The row of ``28ececd`` is a whole sign-off run; its cell area is the flow's
+report, from the same build.

@@ -10,7 +10,8 @@ frequency order. Up to four carrier contexts share the block.
 The block is built in ASAP7 at 1.35 GHz (741 ps) as a top level `nce_top` with a T-shaped spine and
 four copies of the hardened partition `nce_part`, 60 SRAM macros in all. The specification is
 doc/plan.rst (design, floorplan, clocking, budgets and sizes) with doc/interface.rst (ports,
-registers and the outcome wherever requests meet); doc/design_review.rst holds the review table.
+registers and the outcome wherever requests meet); doc/design_review.rst holds the review table, and
+doc/integration.rst tells chip integration what it receives and must provide.
 
 ![Routed top](runs/top_routed.png)
 
@@ -31,20 +32,20 @@ are typical only.
 | Line and branch coverage | at least 90% | top 99.9% and 99.3%; partition 100% and 100% | CI run, commit a8375bf; sign-off, commit 0714917 |
 | Mutants caught, all and control | 26 of 30 and 14 of 20 | top 29 of 30 and 18 of 20; partition 29 of 30 and 17 of 20 | sign-off mutants check, commit 2b080a8 |
 | Partition cells (L = 2) | estimate 66,000, ceiling 132,000 | 69,035 synthesized | sign-off, commit 0714917 |
-| Spine cells | estimate 30,000, ceiling 60,000 | 54,773 synthesized | flow synthesis, commit 0714917 |
+| Spine cells | estimate 30,000, ceiling 60,000 | 54,765 synthesized | sign-off, commit c879906 |
 | Partition setup and hold, extracted, func and shift, SS, TT and FF | no violation | setup +4.2 ps (SS), hold +11.2 ps (FF) | sign-off, commit 0714917 |
-| Top setup and hold, extracted, func and shift, SS, TT and FF | no violation | setup +27.5 ps (SS), hold +6.0 ps (FF) | sign-off, commit 0714917 |
-| Flat timing across both levels, extracted, func and shift, SS and FF | no violation | setup +4.0 ps (func SS), hold +9.3 ps (FF) | flat timing, commit 0714917 |
-| Clock skew at port registers | 5% of the period or 30 ps of the mean (sign-off) | partition 14.3 ps; top 32.5 ps clk, 5.1 ps aclk (own check, spread of port registers) | sign-off, commit e7d6818; clock check, commit 0714917 |
-| clk and aclk insertion delay | equal | aclk 2.9 ps after clk at SS (own limit 15 ps) | clock check, commit 0714917 |
+| Top setup and hold, extracted, func and shift, SS, TT and FF | no violation | setup +27.6 ps (SS), hold +5.2 ps (FF) | sign-off, commit c879906 |
+| Flat timing across both levels, extracted, func and shift, SS and FF | no violation | setup +0.7 ps (func SS), hold +12.0 ps (FF) | flat timing, commit 28ececd |
+| Clock skew at port registers | 5% of the period or 30 ps of the mean (sign-off) | passes at both levels; spread of port registers at SS: partition 15.4 ps, top 19.5 ps clk and 9.1 ps aclk | sign-off clocks check, commit c879906 (top) and 0714917 (partition); clock check, commit 28ececd |
+| clk and aclk insertion delay | equal | aclk 3.7 ps after clk at SS (own limit 15 ps) | clock check, commit 28ececd |
 | Partition utilization | 62% at the floorplan | 61.8% floorplan, 64.7% routed | sign-off, commit e7d6818 |
-| Channel between partitions | at most 12 um | 10.80 um | floorplan check, commit 0714917 |
-| SLVT share | at most 28% a level | partition 8.7%, top 6.3% placed | floorplan checks, commits e7d6818 and 0714917 |
-| Latency, south pins to the farthest partition's input register | at most 4 cycles | 4 registers | floorplan check, commit 0714917 |
-| Routing | no overflow, no router violation | partition 0 and 0; top 0 and 0 | sign-off routing check, commit 0714917 |
-| Static IR drop | 1% partition, 2% top (of 3% per rail) | partition 0.73% fed at the top's 612 landings per rail; top 1.36% VDD and 0.91% VSS at bumps | sign-off, commit 0714917 |
-| DRC and LVS | clean | partition clean; top LVS clean, DRC fails 3 rules on 362 of 1,806 windows (1,281 M6 width and 210 V7 enclosure markers at the grid's M5-to-M8 via stacks, 6 V0 markers in spine cells; open) | sign-off, commit 0714917 |
-| Sign-off in every mode at SS and FF | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top not signed off, failing DRC alone | sign-off, commit 0714917 |
+| Channel between partitions | at most 12 um | 10.80 um | floorplan check, commit 28ececd |
+| SLVT share | at most 28% a level | partition 8.7%, top 7.0% placed | floorplan checks, commit 28ececd |
+| Latency, south pins to the farthest partition's input register | at most 4 cycles | 4 registers | floorplan check, commit 28ececd |
+| Routing | no overflow, no router violation | partition 0 and 0; top 0 and 0 | sign-off routing check, commits 0714917 (partition) and c879906 (top) |
+| Static IR drop | 1% partition, 2% top (of 3% per rail) | partition 0.73% fed at the top's 612 landings per rail; top 1.34% VDD and 1.56% VSS at bumps, each partition at 65 mW | sign-off, commits 0714917 (partition) and c879906 (top) |
+| DRC and LVS | clean | clean at both levels (DRC on the windows that sign-off draws: partition 76 of 380, top 362 of 1,806) | sign-off, commits 0714917 (partition) and c879906 (top) |
+| Sign-off in every mode at SS and FF | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, each in one whole run | sign-off, commits 0714917 (partition) and c879906 (top) |
 
 ## What is closed and what is open
 
@@ -53,29 +54,33 @@ RTL freeze section (partition die 185.60 x 192.24 um, core 183.44 x 190.08 um; t
 um, core 428.65 x 414.72 um since commit a257d3a); the reference model and the self-checking testbench;
 both levels built to GDS at full size with scan, clock trees, routing, a route-fix stage, fill, an ECO
 stage and the assembled GDS of the top; the partition's timing views written one corner a session from
-constraints without port drivers; the drop analysis fed at the top's strap landings and at bumps; flat
-timing across the hierarchy; clk and aclk balanced on extracted wires by the ECO stage.
+its ECO database and constraints without port drivers; the drop analysis fed at the top's strap
+landings and at bumps; flat timing across the hierarchy; clk and aclk balanced on extracted wires by
+the ECO stage; the hand-off views and the integration notes.
 
-The partition is signed off: its whole sign-off run gave SIGNOFF PASS with 28 checks passed (commit
-0714917). The top's last sign-off (runs/top_grid_route.rst) ran every check but DRC in one run and DRC
-in a second run beside it, because DRC alone takes over an hour at the top. The first run's only
-failures were pending rows under which nothing failed any more (routing, drop, slack, clocks, sdc,
-constrained, exceptions, record), and levels passed when run again once the partition's run had
-finished. DRC found markers in three rules that stock blocks keep clean.
+Both levels are signed off, each by one whole run of the sign-off command that gave SIGNOFF PASS: the
+partition with 28 checks passed (commit 0714917), and the top with 29 checks passed (commit c879906,
+runs/top_grid_drc.rst). The top's run read the partition's run through its levels check, since the
+partition's rebuild under the later flow reproduced its GDS, DEF and LEF byte for byte. The own checks
+(floorplan and scan targets, scan shift through every chain, reset simulation, equivalence, clock checks
+and flat timing) passed on the build of commit 28ececd, whose design and flow the run of c879906 shares.
+signoff/pending is empty.
 
-Open items (the first stands in signoff/pending):
+Open items and known weaknesses:
 
-- the top's DRC: M6 pads 1.6 um long in the via stacks from the M5 straps to the M8 straps break the
-  640 nm M6 width rule (1,281 markers) and V7's enclosure by M7 (210), and six V0 markers lie inside
-  spine cells. The stacks need via arrays of at most about 0.6 um along the M8 straps, which changes the
-  grid and calls for a new top build and sign-off run;
-- the partition's timing views are written from its filled database, before its ECO stage swaps 89
-  cells to a lower threshold, so the views are slightly slower than the final partition; flat timing of
-  the final netlists passes (setup +4.0 ps, hold +9.3 ps);
+- sign-off's DRC samples windows (the top's 362 of 1,806, the partition's 76 of 380); the windows that
+  were not drawn have not been checked, and other draws (`--seed`) have not been run;
+- the flat setup margin is small: +0.7 ps on a south input into the grid FIFO (func SS). Flat timing
+  counts the input budgets from the mean clock arrival over every register, the partitions' included,
+  which is later than the top's own; the top's sign-off gives +27.6 ps;
+- the partition keeps M1 in its routing, while the top routes from M2 because its router's M1 patches
+  broke a V0 rule in six places; the partition's sampled DRC windows show no such marker;
 - surviving mutants: three at the top and four at the partition, each compared with the design at every
-  port over 85 runs without a difference that the specification fixes (runs/mutants_coverage.rst).
+  port over 85 runs without a difference that the specification fixes (runs/mutants_coverage.rst);
+- every power and IR figure, and every timing figure on an SRAM path, rests on typical-only SRAM views
+  and is an estimate.
 
-The design is not signed off.
+The design is signed off at both levels at commit c879906.
 
 ## Building and testing
 
@@ -98,7 +103,9 @@ one corner a session), `make power-sources` (the drop analysis' feed points from
 `make check-part`, `make check-top`, `make early-part`, `make early-top`, `make equiv-part`,
 `make equiv-top`, `make scan-sim-part`, `make scan-sim-top` (with `VERIF_STAGE=eco` for the routed
 netlists), `make reset-sim`, `make clock-check-part`, `make clock-check-top`, `make flat-timing`,
-`make picture`.
+`make picture`. `make handoff` collects the hand-off views in build/handoff: the assembled GDS, the
+top's LEF and its Liberty at SS, TT and FF, the routed netlists and SPEF of both levels and the top's
+SDC by mode.
 
 The project needs the installed sign-off command `signoff` (its checks are configured in signoff/),
 OpenROAD, Verilator, KLayout and Python 3 with pytest. Synthesis, the layout tool, the simulator and the
