@@ -93,8 +93,7 @@ mutation checks; both levels' flows at full size to GDS, the partition first, wi
 router violation count and the routed slack of each level; the early sign-off of each placed level; the
 floorplan and scan checks; the reset and scan shift simulations and the equivalence proofs on each
 level's last netlist; the clock checks and flat timing. A miss that signoff/pending lists passes as open.
-The clean run of commit fcb2edb passed all 25 steps, none of them open, in 39 minutes on 15 cores, with
-the top's sign-off running beside it.
+The clean run of commit 7dcb04a passed all 25 steps, none of them open, in 25 minutes on 15 cores.
 
 `make signoff` builds both levels to GDS, runs the sign-off command on each, one after the other, and
 the own checks. Single steps: `make part` and `make top-routed` (synthesis to GDS under build/part and
