@@ -75,3 +75,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_pass_cycles"
 max = 416
+
+[[goal]]
+figure = "die_area_um2"
+max = 178240
