@@ -176,8 +176,18 @@ build/top/nce_top.%.lib: build/top/nce_top.lef
 	$(call level_env,top) CORNER=$(shell echo $* | tr a-z A-Z) $(call layout,flow/abstract.tcl,build/top/abstract.$*.log)
 HANDOFF_VIEWS = build/top/final.gds build/top/nce_top.lef build/top/nce_top.ss.lib build/top/nce_top.tt.lib \
   build/top/nce_top.ff.lib build/top/final.v build/top/final.ss.spef build/top/final.ff.spef build/part/final.v \
-  build/part/final.ss.spef build/part/final.ff.spef
+  build/part/final.ss.spef build/part/final.ff.spef build/part/nce_part.lef build/part/nce_part.ss.lib \
+  build/part/nce_part.tt.lib build/part/nce_part.ff.lib
+FLAT_REPORTS = $(foreach mode,func shift,$(foreach corner,ss ff,build/flat/$(mode).$(corner)))
+# the flat timing reports must come from the same build: each is newer than both levels' ECO databases
 handoff: $(HANDOFF_VIEWS)
+	@for report in $(FLAT_REPORTS); do \
+	  for file in $$report.rpt $$report.summary.txt; do \
+	    test -f $$file || { echo "FAIL  handoff: $$file is missing (make flat-timing)"; exit 1; }; \
+	    test $$file -nt build/top/eco.odb -a $$file -nt build/part/eco.odb || \
+	      { echo "FAIL  handoff: $$file is older than a level's ECO database (make flat-timing)"; exit 1; }; \
+	  done; \
+	done
 	rm -rf build/handoff
 	mkdir -p build/handoff
 	cp build/top/final.gds build/handoff/nce_top.gds
@@ -185,10 +195,21 @@ handoff: $(HANDOFF_VIEWS)
 	cp build/top/final.v build/handoff/nce_top.v
 	cp build/top/final.ss.spef build/handoff/nce_top.ss.spef
 	cp build/top/final.ff.spef build/handoff/nce_top.ff.spef
+	cp build/part/nce_part.lef build/part/nce_part.ss.lib build/part/nce_part.tt.lib build/part/nce_part.ff.lib build/handoff
 	cp build/part/final.v build/handoff/nce_part.v
 	cp build/part/final.ss.spef build/handoff/nce_part.ss.spef
 	cp build/part/final.ff.spef build/handoff/nce_part.ff.spef
-	cp constraints/nce_top.func.sdc constraints/nce_top.shift.sdc build/handoff
+	cp constraints/nce_top.func.sdc constraints/nce_top.shift.sdc constraints/nce_part.func.sdc \
+	  constraints/nce_part.shift.sdc build/handoff
+	@for report in $(FLAT_REPORTS); do \
+	  name=nce_top.flat.$$(basename $$report); \
+	  cp $$report.rpt build/handoff/$$name.rpt; cp $$report.summary.txt build/handoff/$$name.summary.txt; \
+	done
+	@status=0; pids=; for corner in SS FF; do \
+	  $(call level_env,part) CORNER=$$corner BUDGETS=build/handoff/nce_part.budgets.$$(echo $$corner | tr A-Z a-z).csv \
+	    $(call layout,flow/budgets.tcl,build/part/budgets.$$corner.log) & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h "^PASS\|^FAIL" build/part/budgets.SS.log build/part/budgets.FF.log; exit $$status
 	cd build/handoff && sha256sum * > SHA256SUMS
 .PHONY: handoff
 
@@ -294,16 +315,24 @@ clock-check-part clock-check-top: clock-check-%:
 	done; exit $$status
 .PHONY: clock-check-part clock-check-top
 
-# the whole sign-off: both levels to GDS, the sign-off command on each, one at a time, and the own checks;
-# every step runs, and the target fails if any step did
-SIGNOFF_STEPS = part top-routed abstract-part handoff power-views check-part check-top reset-sim
+# the whole sign-off: both levels to GDS, the sign-off command on each, one at a time, and the own checks,
+# then the hand-off views of that build; every step runs, and the target fails if any step did
+# SIGNOFF_ARGS holds the release bars by default; a release run adds --record, which writes runs/signoff.csv
+SIGNOFF_STEPS = part top-routed abstract-part power-views check-part check-top reset-sim
+SIGNOFF_ARGS ?= --release
+SIGNOFF_JOBS ?= 8
 signoff:
-	@failed=0; \
-	for step in $(SIGNOFF_STEPS); do $(MAKE) $$step || failed=1; done; \
-	signoff run signoff/nce_part.toml -j 8 || failed=1; \
-	signoff run signoff/nce_top.toml -j 8 || failed=1; \
-	for step in scan-sim-part scan-sim-top equiv-part equiv-top; do $(MAKE) $$step VERIF_STAGE=eco || failed=1; done; \
-	for step in flat-timing clock-check-part clock-check-top; do $(MAKE) $$step || failed=1; done; \
+	@failed=0; start=$$(date +%s); \
+	stamp() { echo "signoff step $$1: $$2, $$(( $$(date +%s) - start )) s from the start"; }; \
+	for step in $(SIGNOFF_STEPS); do $(MAKE) $$step && stamp $$step done || { failed=1; stamp $$step FAILED; }; done; \
+	signoff run signoff/nce_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) && stamp nce_part done || { failed=1; stamp nce_part FAILED; }; \
+	signoff run signoff/nce_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) && stamp nce_top done || { failed=1; stamp nce_top FAILED; }; \
+	for step in scan-sim-part scan-sim-top equiv-part equiv-top; do \
+	  $(MAKE) $$step VERIF_STAGE=eco && stamp $$step done || { failed=1; stamp $$step FAILED; }; \
+	done; \
+	for step in flat-timing clock-check-part clock-check-top handoff; do \
+	  $(MAKE) $$step && stamp $$step done || { failed=1; stamp $$step FAILED; }; \
+	done; \
 	exit $$failed
 .PHONY: signoff
 
