@@ -179,15 +179,15 @@ HANDOFF_VIEWS = build/top/final.gds build/top/nce_top.lef build/top/nce_top.ss.l
   build/part/final.ss.spef build/part/final.ff.spef build/part/nce_part.lef build/part/nce_part.ss.lib \
   build/part/nce_part.tt.lib build/part/nce_part.ff.lib
 FLAT_REPORTS = $(foreach mode,func shift,$(foreach corner,ss ff,build/flat/$(mode).$(corner)))
-# the flat timing reports must come from the same build: each is newer than both levels' ECO databases
+# the flat timing reports must come from the same build: each must be newer than both levels' ECO databases,
+# or flat timing is run again
 handoff: $(HANDOFF_VIEWS)
-	@for report in $(FLAT_REPORTS); do \
+	@stale=0; for report in $(FLAT_REPORTS); do \
 	  for file in $$report.rpt $$report.summary.txt; do \
-	    test -f $$file || { echo "FAIL  handoff: $$file is missing (make flat-timing)"; exit 1; }; \
-	    test $$file -nt build/top/eco.odb -a $$file -nt build/part/eco.odb || \
-	      { echo "FAIL  handoff: $$file is older than a level's ECO database (make flat-timing)"; exit 1; }; \
+	    test -f $$file -a $$file -nt build/top/eco.odb -a $$file -nt build/part/eco.odb || stale=1; \
 	  done; \
-	done
+	done; \
+	if [ $$stale = 1 ]; then $(MAKE) flat-timing || { echo "FAIL  handoff: flat timing did not pass"; exit 1; }; fi
 	rm -rf build/handoff
 	mkdir -p build/handoff
 	cp build/top/final.gds build/handoff/nce_top.gds

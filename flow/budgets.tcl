@@ -1,7 +1,3 @@
-# the port budgets of a routed level at one corner, a row for each port group (a bus or a single port), as
-# chip integration reads them: the delay that the constraints give, the clock and the reference pin that it
-# counts from, the driver and the load, and what the routed level leaves of it
-# writes $BUDGETS (CSV); the constraints' budget lines are read from the func mode's SDC
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set read_physical 0
 source flow/views.tcl
@@ -9,6 +5,7 @@ proc stop {text} {
   puts "FAIL  budgets: $text"
   exit 1
 }
+
 set database $::env(BUILD)/eco.odb
 if {![file exists $database]} { stop "$database is missing" }
 read_db $database
@@ -20,7 +17,8 @@ set_routing_layers -signal $::env(BOTTOM_LAYER)-$::env(TOP_LAYER)
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set_propagated_clock [all_clocks]
 
-# the budget lines of the constraints; each figure must be found once, or the table is not written
+# budget lines of the constraints
+# each figure must match exactly once, or the table is not written
 set handle [open $sdc_file]
 set text [read $handle]
 close $handle
@@ -38,7 +36,8 @@ foreach {key pattern} {
   set budget($key) [lindex $found 1]
 }
 
-# the reference pin and its clock arrival, midway between early and late, as the constraints take it
+# reference pin and its clock arrival
+# the arrival is taken midway between early and late, as the constraints take it
 set reference [at_mean_arrival $budget(reference)]
 set at [lsearch $reference -reference_pin]
 if {$at < 0} { stop "no reference pin: the clock tree gave no register arrival" }
@@ -48,7 +47,7 @@ set late [get_property $reference_pin arrival_max_rise]
 if {$early eq "" || $late eq ""} { stop "no arrival at [get_full_name $reference_pin]" }
 set reference_arrival [expr {($early + $late) / 2.0}]
 
-# port groups: the name without its bit index
+# port groups by bus name
 set groups {}
 foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
   set name [get_full_name $port]
@@ -56,7 +55,7 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
   dict lappend groups $group $port
 }
 
-# worst path of a group: slack, and the time at the port (data arrival at an input, required time at an output)
+# worst path of a group
 proc worst {side ports direction} {
   if {$direction eq "input"} {
     set ends [find_timing_paths -path_delay $side -from $ports -group_path_count 1 -sort_by_slack]
