@@ -80,7 +80,7 @@ proc stitch {flops first last} {
   drive_port $last $previous
 }
 
-# chains of even length, each on one clock
+# chains of nearly equal length, each on one clock
 proc stitch_chains {flops chains band} {
   set ordered [serpentine $flops $band]
   set count [llength $chains]
