@@ -151,6 +151,9 @@ clean-$(1):
 endef
 $(foreach level,part top,$(eval $(call stage_rules,$(level))))
 
+# the top's stages from the clock tree on time the partitions at SS and FF together
+build/top/cts.odb: build/part/nce_part.ff.lib
+
 # views of the routed partition for the top, one corner a session
 SIG_part/abstract = flow/abstract.tcl flow/views.tcl constraints/nce_part.func.sdc
 # the slow session writes the LEF after its Liberty, which is then marked as made with it, or the slow view
@@ -318,7 +321,7 @@ clock-check-part clock-check-top: clock-check-%:
 # the whole sign-off: both levels to GDS, the sign-off command on each, one at a time, and the own checks,
 # then the hand-off views of that build; every step runs, and the target fails if any step did
 # SIGNOFF_ARGS holds the release bars by default; a release run adds --record, which writes runs/signoff.csv
-SIGNOFF_STEPS = part top-routed abstract-part power-views check-part check-top reset-sim
+SIGNOFF_STEPS = part abstract-part top-routed power-views check-part check-top reset-sim
 SIGNOFF_ARGS ?= --release
 SIGNOFF_JOBS ?= 8
 signoff:
