@@ -12,7 +12,8 @@ TOP_FILES ?= $(if $(wildcard designs/nce_top.json),$(call json_files,designs/nce
 part_DESIGN := nce_part
 part_MEMORIES := fakeram_256x64 fakeram7_64x256
 part_BLOCKS :=
-part_BOTTOM_LAYER := M1
+# the router leaves M1 to the cells: its M1 patches on pins crossed the cells' own V0 contacts (V0.M1.AUX.3)
+part_BOTTOM_LAYER := M2
 part_TOP_LAYER := M5
 part_DENSITY := 0.65
 part_IMAGE := 0.2
@@ -22,7 +23,7 @@ part_FILES = $(PART_FILES)
 top_DESIGN := nce_top
 top_MEMORIES := fakeram_256x128
 top_BLOCKS := nce_part
-# the top's router leaves M1 to the cells, since its M1 patches on pins crossed the cells' own V0 contacts
+# as in the partition
 top_BOTTOM_LAYER := M2
 top_TOP_LAYER := M7
 top_DENSITY := 0.60
