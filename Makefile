@@ -321,7 +321,8 @@ clock-check-part clock-check-top: clock-check-%:
 
 # the whole sign-off: both levels to GDS, the sign-off command on each, one at a time, and the own checks,
 # then the hand-off views of that build; every step runs, and the target fails if any step did
-# SIGNOFF_ARGS holds the release bars by default; a release run adds --record, which writes runs/signoff.csv
+# SIGNOFF_ARGS holds the release bars by default; SIGNOFF_ARGS=--record writes runs/signoff.csv instead, since the
+# command refuses the two together
 SIGNOFF_STEPS = part abstract-part top-routed power-views check-part check-top reset-sim
 SIGNOFF_ARGS ?= --release
 SIGNOFF_JOBS ?= 8
