@@ -198,6 +198,36 @@ Area is the standard-cell area without taps, fill and macros.
      - 0
      - 12,080
      - top_grid_drc
+   * - ``97b062c``
+     - partition
+     - whole build and sign-off, release bars
+     - +4.2
+     - 0
+     - +11.2 (FF)
+     - 0
+     - 0
+     - 10,904
+     - whole_run_97b062c
+   * - ``97b062c``
+     - top
+     - whole build and sign-off, release bars
+     - +27.6
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - 11,866
+     - whole_run_97b062c
+   * - ``16dfe6a``
+     - partition
+     - whole build and sign-off with --record
+     - +4.7
+     - 0
+     - +11.2 (FF)
+     - 0
+     - 0
+     - 10,723
+     - whole_run_16dfe6a
 
 The rows of ``7bd3aaa``, ``df4a701`` and ``c690772`` come from clean checkouts run as CI runs them
 (``bash .ci/run``); the partition's routed figures of ``df4a701`` and ``c690772`` are the flow's own report on
@@ -205,4 +235,5 @@ extracted wires at SS and FF; the row of ``ec34ca4`` is sign-off's slack check. 
 are whole sign-off runs, and the ECO row gives the flow's extraction and flat timing, since sign-off was not
 run again on it. The row of ``0714917`` is sign-off's run of every check but DRC, whose DRC ran alone beside
 it. The row of ``28ececd`` is a whole sign-off run; its cell area is the flow's
-report, from the same build.
+report, from the same build. The rows of ``97b062c`` come from one ``make signoff`` from an empty build,
+and their cell areas are sign-off's.

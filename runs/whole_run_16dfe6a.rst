@@ -1,0 +1,73 @@
+Runs on the layout of commit 16dfe6a
+====================================
+
+Commit ``16dfe6a`` routes the partition from M2 up, after the second DRC draw of ``97b062c`` found two
+V0.M1.AUX.3 markers in it (runs/whole_run_97b062c.rst). Both levels were built from an empty build
+folder with the make targets of ``make signoff`` (part, abstract-part, top-routed, power-views) in 7.5
+minutes on 15 cores. On that build the following were run; nothing else was.
+
+Partition: whole sign-off run with ``--record``
+------------------------------------------------
+
+``signoff run signoff/nce_part.toml --record -j 8``, 14:21 to 14:40 (19 minutes)::
+
+    SIGNOFF PASS nce_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run wrote its figures to runs/signoff.csv (the partition's rows, committed in ``4495cb3``). It ran
+without the release bars, since the command refuses them together with ``--record``.
+
+.. list-table:: Partition figures of the run
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, worst
+     - +4.7 ps
+   * - Hold slack, worst
+     - +11.2 ps
+   * - Standard-cell area, utilization
+     - 10,723 um2, 64.2%
+   * - Wire length
+     - 548,153 um, none on M1
+   * - Power (TT, the bench's workload)
+     - 64.5 mW
+   * - Static drop
+     - 0.59% (4.10 mV)
+   * - DRC on the default draw (76 of 380 windows), LVS
+     - clean, clean
+   * - Mutants caught, all and control; line and branch coverage
+     - 96.7% and 85.0%; 100% and 100%
+
+DRC draws
+---------
+
+- nce_part, ``--only drc --seed 2 -j 4`` (own output folder), 14:18 to 14:29: PASS, no judged marker
+  on the second draw's 76 windows, where the layout of ``97b062c`` had two.
+- nce_top, ``--only drc --seed 2 -j 3`` (own output folder), 14:21 to 15:55: PASS, no judged marker
+  on 362 of the top's 1,806 windows.
+
+Flat timing
+-----------
+
+``make flat-timing`` on the same build::
+
+    PASS  flat timing func.ss: func SS: setup worst 13.6 ps, total 0.0 ps, 0 failing endpoints; hold worst 27.7 ps, ...
+    PASS  flat timing func.ff: func FF: hold worst 11.9 ps, total 0.0 ps, 0 failing endpoints: PASS
+    PASS  flat timing shift.ss: shift SS: setup worst 7024.3 ps, total 0.0 ps, 0 failing endpoints; hold worst 27.7 ps, ...
+    PASS  flat timing shift.ff: shift FF: hold worst 11.9 ps, total 0.0 ps, 0 failing endpoints: PASS
+
+The flat setup margin rose from +0.7 ps on ``97b062c`` to +13.6 ps. The input budgets count from the
+mean clock arrival over every register of the flat design, so a change in the partitions' clock
+arrival moves the reference of every top input. At SS the top's registers see clk at 444.8 ps on
+average (428.0 to 464.9 ps) and aclk at 445.5 ps. Which path now sets the margin, and the split of
+the change between the reference and the path's own delay, was not worked out in this session.
+
+Not run
+-------
+
+- The top's whole sign-off run on this layout: a recording run was started at 16:48 and had not
+  finished when this record was written.
+- ``make signoff`` as one command from a clean checkout, with the release bars, at a commit that holds
+  the renewed figures. This layout is therefore not signed off, and no release is made.
+- The scan shift simulations, the equivalence proofs, the reset simulation, the clock checks and the
+  hand-off views on this build.

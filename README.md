@@ -21,66 +21,72 @@ south edge with the pin registers of the three buses. runs/part_routed.png shows
 
 ## Targets and results
 
-Each row names the run that gave its figure; runs/runs.rst lists the runs with their commits. Every
-power and IR figure, and every timing figure on an SRAM path, is an estimate, because the SRAM views
-are typical only.
+The figures come from one whole run, `make signoff` from an empty build at commit 97b062c with the
+release bars (runs/whole_run_97b062c.rst), unless a row says otherwise. Every power and IR figure, and
+every timing figure on an SRAM path, is an estimate, because the SRAM views are typical only. A second
+DRC draw then found two markers in that layout's partition, so it is not signed off; commit 16dfe6a
+changes the partition's routing, and its figures so far are in runs/whole_run_16dfe6a.rst.
 
-| Target | Specification | Result | Run |
-|---|---|---|---|
-| Estimate pass, 414 beats at 273 RB | at most 416 cycles | 414 cycles | sign-off, commit 0714917 |
-| Testbench, twelve runs at each level | all pass | 12 of 12 pass at both levels | sign-off, commit 0714917 |
-| Line and branch coverage | at least 90% | top 99.9% and 99.3%; partition 100% and 100% | CI run, commit a8375bf; sign-off, commit 0714917 |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | top 29 of 30 and 18 of 20; partition 29 of 30 and 17 of 20 | sign-off mutants check, commit 2b080a8 |
-| Partition cells (L = 2) | estimate 66,000, ceiling 132,000 | 69,035 synthesized | sign-off, commit 0714917 |
-| Spine cells | estimate 30,000, ceiling 60,000 | 54,765 synthesized | sign-off, commit c879906 |
-| Partition setup and hold, extracted, func and shift, SS, TT and FF | no violation | setup +4.2 ps (SS), hold +11.2 ps (FF) | sign-off, commit 0714917 |
-| Top setup and hold, extracted, func and shift, SS, TT and FF | no violation | setup +27.6 ps (SS), hold +5.2 ps (FF) | sign-off, commit c879906 |
-| Flat timing across both levels, extracted, func and shift, SS and FF | no violation | setup +0.7 ps (func SS), hold +12.0 ps (FF) | flat timing, commit 28ececd |
-| Clock skew at port registers | 5% of the period or 30 ps of the mean (sign-off) | passes at both levels; spread of port registers at SS: partition 15.4 ps, top 19.5 ps clk and 9.1 ps aclk | sign-off clocks check, commit c879906 (top) and 0714917 (partition); clock check, commit 28ececd |
-| clk and aclk insertion delay | equal | aclk 3.7 ps after clk at SS (own limit 15 ps) | clock check, commit 28ececd |
-| Partition utilization | 62% at the floorplan | 61.8% floorplan, 64.7% routed | sign-off, commit e7d6818 |
-| Channel between partitions | at most 12 um | 10.80 um | floorplan check, commit 28ececd |
-| SLVT share | at most 28% a level | partition 8.7%, top 7.0% placed | floorplan checks, commit 28ececd |
-| Latency, south pins to the farthest partition's input register | at most 4 cycles | 4 registers | floorplan check, commit 28ececd |
-| Routing | no overflow, no router violation | partition 0 and 0; top 0 and 0 | sign-off routing check, commits 0714917 (partition) and c879906 (top) |
-| Static IR drop | 1% partition, 2% top (of 3% per rail) | partition 0.73% fed at the top's 612 landings per rail; top 1.34% VDD and 1.56% VSS at bumps, each partition at 65 mW | sign-off, commits 0714917 (partition) and c879906 (top) |
-| DRC and LVS | clean | clean at both levels (DRC on the windows that sign-off draws: partition 76 of 380, top 362 of 1,806) | sign-off, commits 0714917 (partition) and c879906 (top) |
-| Sign-off in every mode at SS and FF | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, each in one whole run | sign-off, commits 0714917 (partition) and c879906 (top) |
+| Target | Specification | Result |
+|---|---|---|
+| Estimate pass, 414 beats at 273 RB | at most 416 cycles | 414 cycles |
+| Testbench, every run at each level | all pass | all pass at both levels |
+| Line and branch coverage | at least 90% | top 99.9% and 99.3%; partition 100% and 100% |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | top 96.7% and 90.0%; partition 96.7% and 85.0% |
+| Partition cells (L = 2) | estimate 66,000, ceiling 132,000 | 69,035 synthesized |
+| Spine cells | estimate 30,000, ceiling 60,000 | 54,765 synthesized |
+| Outline frozen at RTL freeze | partition at most 35,680 um2, top at most 178,240 um2 | 35,679 um2 and 178,234 um2 |
+| Partition setup and hold, extracted, func and shift, SS, TT and FF | no violation | setup +4.2 ps (SS), hold +11.2 ps (FF) |
+| Top setup and hold, extracted, func and shift, SS, TT and FF | no violation | setup +27.6 ps (SS), hold +5.2 ps (FF) |
+| Flat timing across both levels, extracted, func and shift, SS and FF | no violation | setup +0.7 ps (func SS), hold +12.0 ps (FF) |
+| Clock skew at port registers | 5% of the period or 30 ps of the mean | partition 14.3 ps, top 20.6 ps clk and 7.2 ps aclk (SS) |
+| clk and aclk insertion delay | equal | aclk 3.7 ps after clk at SS (own limit 15 ps); 16.1 ps before it at FF |
+| Partition utilization | 62% at the floorplan | 61.8% floorplan (commit e7d6818), 64.7% routed |
+| Channel between partitions | at most 12 um | 10.80 um |
+| SLVT share | at most 28% a level | partition 8.7%, top 7.0% placed |
+| Latency, south pins to the farthest partition's input register | at most 4 cycles | 4 registers |
+| Routing | no overflow, no router violation | 0 and 0 at both levels |
+| Static IR drop | 1% partition, 2% top (of 3% per rail) | partition 0.73% VDD, 0.70% VSS; top 1.34% VDD, 1.55% VSS at the bumps, each partition at 65 mW |
+| DRC and LVS | clean | LVS clean at both levels; DRC clean on the windows of the run (partition 76 of 380, top 362 of 1,806), but a second draw found two markers in the partition, fixed at 16dfe6a (see below) |
+| Sign-off in every mode at SS, TT and FF | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels under the release bars, 29 and 30 checks |
 
 ## What is closed and what is open
 
-Closed: the RTL of both levels at full size, frozen at commit 10ae977 with the outlines in the plan's
-RTL freeze section (partition die 185.60 x 192.24 um, core 183.44 x 190.08 um; top die 428.65 x 415.80
-um, core 428.65 x 414.72 um since commit a257d3a); the reference model and the self-checking testbench;
-both levels built to GDS at full size with scan, clock trees, routing, a route-fix stage, fill, an ECO
-stage and the assembled GDS of the top; the partition's timing views written one corner a session from
-its ECO database and constraints without port drivers; the drop analysis fed at the top's strap
-landings and at bumps; flat timing across the hierarchy; clk and aclk balanced on extracted wires by
-the ECO stage; the hand-off views and the integration notes.
+Closed at commit 97b062c, apart from the partition's DRC markers below: the RTL of both levels at full size, frozen at commit 10ae977; the reference
+model and the self-checking testbench; both levels built from an empty build to GDS with scan, clock
+trees, routing, a route-fix stage, fill, an ECO stage and the assembled GDS; one `make signoff` run
+with SIGNOFF PASS at both levels under the release bars, with the floorplan and scan checks, scan shift
+through all 20 chains, the reset simulation, both equivalence proofs, the clock checks and flat timing
+passing on the same build; the hand-off views, including the partition's budget tables and the flat
+timing reports, from that build.
 
-Both levels are signed off, each by one whole run of the sign-off command that gave SIGNOFF PASS: the
-partition with 28 checks passed (commit 0714917), and the top with 29 checks passed (commit c879906,
-runs/top_grid_drc.rst). The top's run read the partition's run through its levels check, since the
-partition's rebuild under the later flow reproduced its GDS, DEF and LEF byte for byte. The own checks
-(floorplan and scan targets, scan shift through every chain, reset simulation, equivalence, clock checks
-and flat timing) passed on the build of commit 28ececd, whose design and flow the run of c879906 shares.
-signoff/pending is empty.
+Open:
 
-Open items and known weaknesses:
-
-- sign-off's DRC samples windows (the top's 362 of 1,806, the partition's 76 of 380); the windows that
-  were not drawn have not been checked, and other draws (`--seed`) have not been run;
-- the flat setup margin is small: +0.7 ps on a south input into the grid FIFO (func SS). Flat timing
-  counts the input budgets from the mean clock arrival over every register, the partitions' included,
-  which is later than the top's own; the top's sign-off gives +27.6 ps;
-- the partition keeps M1 in its routing, while the top routes from M2 because its router's M1 patches
-  broke a V0 rule in six places; the partition's sampled DRC windows show no such marker;
-- surviving mutants: three at the top and four at the partition, each compared with the design at every
-  port over 85 runs without a difference that the specification fixes (runs/mutants_coverage.rst);
-- every power and IR figure, and every timing figure on an SRAM path, rests on typical-only SRAM views
-  and is an estimate.
-
-The design is signed off at both levels at commit c879906.
+- DRC. A second draw of windows (`--seed 2`) at the partition of 97b062c found two V0.M1.AUX.3
+  markers, at (74.06, 139.45) and (74.17, 141.89) um: the router's M1 patches over cell pins at their
+  V0 contacts, the class that the top showed before it stopped routing on M1. Commit 16dfe6a routes
+  the partition from M2 as well. On its layout the partition passed a whole sign-off run (SIGNOFF PASS,
+  28 checks, run with `--record`) and the second draws at both levels were clean
+  (runs/whole_run_16dfe6a.rst). The top's whole run on that layout and one `make signoff` with the
+  release bars at one commit have not been made, so the design is not signed off and release 1.0 is
+  not made.
+- runs/signoff.csv holds the partition's rows of the recording run on the layout of 16dfe6a (commit
+  4495cb3) and the top's rows of the earlier layout. The sign-off command records only in a run
+  without the release bars, so the release run must follow a recording run at each level.
+- The flat setup margin was +0.7 ps on `grid_index[23]` into the grid FIFO (func SS) at 97b062c,
+  against +22.9 ps on the same path in the top's own timing. Flat timing counts the input budgets
+  from the mean clock arrival over every register, the partitions' included, which was 22 ps later.
+  On the layout of 16dfe6a flat timing gives +13.6 ps; which path sets it there was not worked out.
+- At FF, aclk reaches the top's registers 16.1 ps before clk; the clock check holds the two means
+  within 15 ps at SS only. Timing at every corner includes the offset.
+- DRC is judged on sampled windows only; the windows not drawn are unchecked.
+- Surviving mutants: three at the top and four at the partition. Each was compared with the design at
+  every port over 85 runs; those that differ at all do so only in a latency that the specification
+  leaves free, so no test can separate them without a tighter specification
+  (runs/mutants_coverage.rst).
+- Every power and IR figure, and every timing figure on an SRAM path, rests on typical-only SRAM views.
+- The top's Liberty views carry no timing exceptions, so the scan ports' two-cycle paths must be
+  repeated in the chip's constraints (integration notes, test section).
 
 ## Building and testing
 
@@ -95,16 +101,19 @@ floorplan and scan checks; the reset and scan shift simulations and the equivale
 level's last netlist; the clock checks and flat timing. A miss that signoff/pending lists passes as open.
 The clean run of commit 7dcb04a passed all 25 steps, none of them open, in 25 minutes on 15 cores.
 
-`make signoff` builds both levels to GDS, runs the sign-off command on each, one after the other, and
-the own checks. Single steps: `make part` and `make top-routed` (synthesis to GDS under build/part and
+`make signoff` builds both levels to GDS, runs the sign-off command on each, one after the other, with
+the release bars (`SIGNOFF_ARGS`, default `--release`; a run with `SIGNOFF_ARGS=--record` writes
+runs/signoff.csv instead), then the own checks and the hand-off views, and prints the time of each
+step. Single steps: `make part` and `make top-routed` (synthesis to GDS under build/part and
 build/top), `make top` (to placement), `make abstract-part` (the partition's LEF and its timing views,
 one corner a session), `make power-sources` (the drop analysis' feed points from the top's grid),
 `make check-part`, `make check-top`, `make early-part`, `make early-top`, `make equiv-part`,
 `make equiv-top`, `make scan-sim-part`, `make scan-sim-top` (with `VERIF_STAGE=eco` for the routed
 netlists), `make reset-sim`, `make clock-check-part`, `make clock-check-top`, `make flat-timing`,
-`make picture`. `make handoff` collects the hand-off views in build/handoff: the assembled GDS, the
-top's LEF and its Liberty at SS, TT and FF, the routed netlists and SPEF of both levels and the top's
-SDC by mode.
+`make picture`. `make handoff` collects the hand-off views in build/handoff with their checksums: the
+assembled GDS, the LEF and Liberty (SS, TT, FF) of both levels, the routed netlists and SPEF of both
+levels, the SDC of both levels by mode, the partition's budget table at SS and FF, and the flat timing
+reports of both modes at SS and FF. The integration notes describe them.
 
 The project needs the installed sign-off command `signoff` (its checks are configured in signoff/),
 OpenROAD, Verilator, KLayout and Python 3 with pytest. Synthesis, the layout tool, the simulator and the
