@@ -18,14 +18,6 @@ source flow/stitch.tcl
 
 # a buffer on every port, so that the register behind it sees one load
 buffer_ports
-# repair may size these buffers but not remove them, or a port would meet logic directly
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] == 1 &&
-      [string match BUF* [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} {
-    $net setDoNotTouch 1
-  }
-}
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
