@@ -62,12 +62,45 @@ arrival moves the reference of every top input. At SS the top's registers see cl
 average (428.0 to 464.9 ps) and aclk at 445.5 ps. Which path now sets the margin, and the split of
 the change between the reference and the path's own delay, was not worked out in this session.
 
+Top: whole sign-off run with ``--record``
+-----------------------------------------
+
+``signoff run signoff/nce_top.toml --record -j 14`` was started at 16:48 and stopped at 17:27, after
+22 minutes of checks, since one had failed and the layout was to change; its DRC had not finished,
+and it wrote no figures. Every check that finished passed but one::
+
+    FAIL  electrical   12 of 13 items passed, 681 s
+            fail port_buffers: 2 ports meet logic with no buffer or pad between: axi_arvalid, axi_wvalid
+
+The top passed this item at ``97b062c``. The partition's new timing views changed the top's repair,
+and the database after global placement already shows ``axi_arvalid`` driving a NAND2 and
+``axi_wvalid`` an AND2 directly, while the log of the same stage reports 1,683 input buffers
+(HB1xp67) inserted on the ports: the timing-driven placement's repair removes port buffers. Commit
+``322359f`` marked the port nets do-not-touch, but matched buffers by a BUF name, which HB1xp67 does
+not have, so it changed nothing (both levels rebuilt byte for byte) and was reverted. The fix still
+to be made marks the instances that buffer_ports adds, found by their names before and after it,
+with their port nets, and rebuilds and runs both levels again.
+
+Own scripts on the same build
+-----------------------------
+
+Run as the make targets on the same build (17:09 to 17:11)::
+
+    PASS  scan-sim-part (3 s)
+    PASS  scan-sim-top (10 s)
+    PASS  equiv-part (33 s)
+    PASS  equiv-top (18 s)
+    PASS  reset-sim (0 s)
+    PASS  port skew clk SS: 16.2 ps, FF: 12.9 ps (partition)
+    PASS  port skew clk SS: 23.6 ps, aclk SS: 4.6 ps; clk FF: 14.3 ps, aclk FF: 3.7 ps (top)
+    PASS  clock means SS: clk against aclk -0.7 ps, limit 15.0 ps
+    floorplan checks: all passed at both levels (partition utilization 62.6%, SLVT 6.5%; top SLVT 7.5%,
+    channels 10.80 um, latency at most 4 registers)
+
 Not run
 -------
 
-- The top's whole sign-off run on this layout: a recording run was started at 16:48 and had not
-  finished when this record was written.
+- The top's whole sign-off run on this layout to its end, and its DRC on the default draw.
 - ``make signoff`` as one command from a clean checkout, with the release bars, at a commit that holds
   the renewed figures. This layout is therefore not signed off, and no release is made.
-- The scan shift simulations, the equivalence proofs, the reset simulation, the clock checks and the
-  hand-off views on this build.
+- The hand-off views of this build.
