@@ -17,7 +17,23 @@ global_placement -density $::env(PLACE_DENSITY)
 source flow/stitch.tcl
 
 # a buffer on every port, so that the register behind it sees one load
+set before {}
+foreach inst [[ord::get_db_block] getInsts] { dict set before [$inst getName] 1 }
 buffer_ports
+# repair may size these buffers but keeps their port nets, so that a port never meets logic directly
+set kept 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} { continue }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![dict exists $before [$inst getName]]} {
+      $net setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+puts "port buffers kept: $kept"
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 

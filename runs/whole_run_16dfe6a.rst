@@ -75,7 +75,7 @@ and it wrote no figures. Every check that finished passed but one::
 The top passed this item at ``97b062c``. The partition's new timing views changed the top's repair,
 and the database after global placement already shows ``axi_arvalid`` driving a NAND2 and
 ``axi_wvalid`` an AND2 directly, while the log of the same stage reports 1,683 input buffers
-(HB1xp67) inserted on the ports: the timing-driven placement's repair removes port buffers. Commit
+(HB1xp67) inserted on the ports, which points to the timing-driven placement's repair removing them (inferred, not traced move by move). Commit
 ``322359f`` marked the port nets do-not-touch, but matched buffers by a BUF name, which HB1xp67 does
 not have, so it changed nothing (both levels rebuilt byte for byte) and was reverted. The fix still
 to be made marks the instances that buffer_ports adds, found by their names before and after it,
