@@ -69,9 +69,11 @@ Open:
   28 checks, run with `--record`) and the second draws at both levels were clean
   (runs/whole_run_16dfe6a.rst). The top's run on that layout failed one item, electrical
   port_buffers: `axi_arvalid` and `axi_wvalid` meet logic directly, because the timing-driven global
-  placement's repair removed their port buffers. The fix (keeping the buffers that buffer_ports adds,
-  with their port nets) is not yet made. So no commit has one `make signoff` with the release bars
-  passing at both levels: the design is not signed off and release 1.0 is not made.
+  placement's repair removed their port buffers. Commit f0bf33e keeps every port net as buffer_ports
+  leaves it; rebuilt, no port net of either level has a load other than its buffer, with flow SS setup
+  +11.5 ps (partition) and +6.1 ps (top). Neither level of f0bf33e has had a whole sign-off run, and
+  runs/signoff.csv holds figures of earlier layouts. So no commit has one `make signoff` with the
+  release bars passing at both levels: the design is not signed off and release 1.0 is not made.
 - runs/signoff.csv holds the partition's rows of the recording run on the layout of 16dfe6a (commit
   4495cb3) and the top's rows of the earlier layout. The sign-off command records only in a run
   without the release bars, so the release run must follow a recording run at each level.
