@@ -81,6 +81,21 @@ not have, so it changed nothing (both levels rebuilt byte for byte) and was reve
 to be made marks the instances that buffer_ports adds, found by their names before and after it,
 with their port nets, and rebuilds and runs both levels again.
 
+Commit ``f0bf33e`` then marks the port nets of the buffers that buffer_ports adds, found by name,
+as do-not-touch. Rebuilt (18:01 to 18:08), no port net of either level has a load other than its
+buffer, router violations are 0, and flow SS setup is +11.5 ps at the partition and +6.1 ps at the top
+(FF hold +7.6 and +12.0 ps). Marking the buffers themselves too had cost the partition 46.5 ps of
+setup. ``signoff run signoff/nce_top.toml --only electrical,slack -j 14`` on that build::
+
+    FAIL  electrical   7 of 13 items passed, 328 s
+            fail slew/func/SS: 26 pins over; worst input1673/A 0.4834 ns (at most 0.32), input1672/A 0.4346 ns (at most 0.32)
+            (the same pins at TT and FF, and in shift mode)
+    PASS  slack        48 of 48 items passed, 329 s
+
+port_buffers passed; the port nets now keep their full length to buffers that placement put far
+from the pins, and repair may not buffer them. Placing each port buffer at its pin is the next fix.
+Neither level of ``f0bf33e`` has had a whole run.
+
 Own scripts on the same build
 -----------------------------
 

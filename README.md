@@ -71,7 +71,11 @@ Open:
   port_buffers: `axi_arvalid` and `axi_wvalid` meet logic directly, because the timing-driven global
   placement's repair removed their port buffers. Commit f0bf33e keeps every port net as buffer_ports
   leaves it; rebuilt, no port net of either level has a load other than its buffer, with flow SS setup
-  +11.5 ps (partition) and +6.1 ps (top). Neither level of f0bf33e has had a whole sign-off run, and
+  +11.5 ps (partition) and +6.1 ps (top). A sign-off run of the top's electrical and slack checks on
+  that build (`--only`) passed slack and port_buffers but failed slew: 26 port-buffer inputs over
+  0.32 ns at SS (worst `input1673/A`, 0.483 ns), since the kept port nets run far to their buffers and
+  repair may no longer buffer them. The next fix places each port buffer at its pin. Neither level of
+  f0bf33e has had a whole sign-off run, and
   runs/signoff.csv holds figures of earlier layouts. So no commit has one `make signoff` with the
   release bars passing at both levels: the design is not signed off and release 1.0 is not made.
 - runs/signoff.csv holds the partition's rows of the recording run on the layout of 16dfe6a (commit
