@@ -19,6 +19,7 @@ part_DENSITY := 0.65
 part_IMAGE := 0.2
 part_ECO_MARGIN := 0
 part_ECO_HOLD :=
+part_SETUP_MARGIN := 0
 part_FILES = $(PART_FILES)
 top_DESIGN := nce_top
 top_MEMORIES := fakeram_256x128
@@ -30,11 +31,12 @@ top_DENSITY := 0.60
 top_IMAGE := 0.25
 top_ECO_MARGIN := 25
 top_ECO_HOLD := 12
+top_SETUP_MARGIN := 15
 top_FILES = $(TOP_FILES)
 
 level_env = DESIGN=$($(1)_DESIGN) BUILD=build/$(1) MEMORIES="$($(1)_MEMORIES)" BLOCKS="$($(1)_BLOCKS)" \
   BOTTOM_LAYER=$($(1)_BOTTOM_LAYER) TOP_LAYER=$($(1)_TOP_LAYER) PLACE_DENSITY=$($(1)_DENSITY) IMAGE_RESOLUTION=$($(1)_IMAGE) \
-  ECO_MARGIN=$($(1)_ECO_MARGIN) ECO_HOLD=$($(1)_ECO_HOLD) \
+  ECO_MARGIN=$($(1)_ECO_MARGIN) ECO_HOLD=$($(1)_ECO_HOLD) SETUP_MARGIN=$($(1)_SETUP_MARGIN) \
   PILOT_MACROS="*u_pilot_buffer*" ESTIMATE_MACROS="*u_estimate_buffer*" STORE_MACROS="*u_accum*"
 
 STAGES := floorplan macros pins grid scan global_place detail_place cts global_route detail_route route_fix fill eco

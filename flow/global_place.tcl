@@ -19,7 +19,13 @@ source flow/stitch.tcl
 # a buffer on every port, so that the register behind it sees one load
 set before {}
 foreach inst [[ord::get_db_block] getInsts] { dict set before [$inst getName] 1 }
-buffer_ports
+# the top's outputs drive the chip's load, which the smallest buffer took 55 ps to charge (cov_valid)
+if {$::env(DESIGN) eq "nce_top"} {
+  buffer_ports -inputs
+  buffer_ports -outputs -buffer_cell BUFx4f_ASAP7_75t_SL
+} else {
+  buffer_ports
+}
 # repair may size these buffers but keeps their port nets, so that a port never meets logic directly
 # each buffer is fixed at its pin for the timing-driven placement, since the port net can no longer be repaired
 set core [[ord::get_db_block] getCoreArea]
