@@ -62,25 +62,16 @@ timing reports, from that build.
 
 Open:
 
-- DRC. A second draw of windows (`--seed 2`) at the partition of 97b062c found two V0.M1.AUX.3
-  markers, at (74.06, 139.45) and (74.17, 141.89) um: the router's M1 patches over cell pins at their
-  V0 contacts, the class that the top showed before it stopped routing on M1. Commit 16dfe6a routes
-  the partition from M2 as well. On its layout the partition passed a whole sign-off run (SIGNOFF PASS,
-  28 checks, run with `--record`) and the second draws at both levels were clean
-  (runs/whole_run_16dfe6a.rst). The top's run on that layout failed one item, electrical
-  port_buffers: `axi_arvalid` and `axi_wvalid` meet logic directly, because the timing-driven global
-  placement's repair removed their port buffers. Commit f0bf33e keeps every port net as buffer_ports
-  leaves it; rebuilt, no port net of either level has a load other than its buffer, with flow SS setup
-  +11.5 ps (partition) and +6.1 ps (top). A sign-off run of the top's electrical and slack checks on
-  that build (`--only`) passed slack and port_buffers but failed slew: 26 port-buffer inputs over
-  0.32 ns at SS (worst `input1673/A`, 0.483 ns), since the kept port nets run far to their buffers and
-  repair may no longer buffer them. The next fix places each port buffer at its pin. Neither level of
-  f0bf33e has had a whole sign-off run, and
-  runs/signoff.csv holds figures of earlier layouts. So no commit has one `make signoff` with the
-  release bars passing at both levels: the design is not signed off and release 1.0 is not made.
-- runs/signoff.csv holds the partition's rows of the recording run on the layout of 16dfe6a (commit
-  4495cb3) and the top's rows of the earlier layout. The sign-off command records only in a run
-  without the release bars, so the release run must follow a recording run at each level.
+- Closure run. Commits f0bf33e, 1ceda15 and 2d00c8f keep every port buffer at its pin and close the
+  top's hold behind the partitions' outputs, its reset input and its output ports
+  (runs/port_buffers_vias.rst). A clean `make signoff SIGNOFF_ARGS=--record` of 2d00c8f gave SIGNOFF
+  PASS at the partition (28 checks, setup +19.4 ps, hold +10.3 ps) and a clean second DRC draw there
+  (runs/whole_run_2d00c8f.rst). The top's run on the same build had passed every check but the
+  exception audits when this was written, and its second DRC draw was still running. On the identical
+  build the top's slack and electrical checks passed (setup +23.1 ps, hold +4.5 ps) and flat timing
+  passed (+6.8 ps, func SS). runs/signoff.csv holds the partition's rows of that run and the top's of
+  an earlier layout. No commit yet has a whole run passing at both levels, nor the release bars on
+  it: the design is not signed off and release 1.0 is not made.
 - The flat setup margin was +0.7 ps on `grid_index[23]` into the grid FIFO (func SS) at 97b062c,
   against +22.9 ps on the same path in the top's own timing. Flat timing counts the input budgets
   from the mean clock arrival over every register, the partitions' included, which was 22 ps later.
