@@ -15,9 +15,8 @@ list of checksums. It runs flat timing again whenever a flat timing report
 is missing or older than either level's ECO database, so every view comes
 from the same build. ``make signoff`` ends with this step.
 The figures in these notes (budgets, clock arrivals, drops and power) come
-from the whole run of commit 97b062c. The partition of later commits is
-routed from M2 up, which moves them slightly; they are to be renewed from
-the release run.
+from the whole run of commit 2d00c8f, the build whose views ``make signoff``
+collected (run record "Whole run of commit 2d00c8f").
 
 .. list-table::
    :header-rows: 1
@@ -112,19 +111,19 @@ the set that the top's helper averages.
      - Taken from
    * - ``nce_part``
      - SS
-     - clk 301.9 ps
-     - budget table, at ``u_grid_fifo.g_entry[6].stored[51]$_DFF_P_/CLK``
+     - clk 308.1 ps
+     - budget table, at ``u_est_fifo.g_entry[4].stored[163]$_DFF_P_/CLK``
    * - ``nce_part``
      - FF
-     - clk 189.1 ps
-     - budget table, at ``item_2_data[163]$_DFF_P_/CLK``
+     - clk 190.5 ps
+     - budget table, at ``start_rb_q[23]$_DFF_P_/CLK``
    * - ``nce_top``
      - SS
-     - clk 406.3 ps, aclk 410.0 ps
+     - clk 412.6 ps, aclk 413.2 ps
      - flat timing reports, mean over the top's registers
    * - ``nce_top``
      - FF
-     - clk 264.6 ps, aclk 248.6 ps
+     - clk 267.5 ps, aclk 247.6 ps
      - flat timing reports, mean over the top's registers
 
 .. list-table:: Budget table columns
@@ -336,16 +335,16 @@ it.
      - VSS
    * - ``nce_part``
      - 1% (6.3 mV)
-     - 5.08 mV (0.73%)
-     - 4.91 mV (0.70%)
+     - 5.13 mV (0.73%)
+     - 4.80 mV (0.69%)
    * - ``nce_top``
      - 2% (12.6 mV)
-     - 9.41 mV (1.34%)
-     - 10.9 mV (1.55%)
+     - 10.1 mV (1.45%)
+     - 10.9 mV (1.56%)
 
 The design specification gives the limits in mV as shares of the SS supply
 of 0.63 V, while sign-off states its percentages of 0.70 V. The results meet
-both. The top's analysis draws 299.6 mW at TT with each partition at 65 mW,
+both. The top's analysis draws 301.3 mW at TT with each partition at 65.3 mW,
 which is an estimate because the SRAM views are typical only.
 
 Clocks and resets
@@ -382,8 +381,8 @@ clocks carry in both modes. The Liberty models have no arc between the two
 clocks, so the chip's timing cannot see these paths, and the chip must keep
 the two clocks aligned at the pins. Inside the block both trees are built to
 the same insertion delay. The flat timing reports give the mean arrival at
-the top's registers as clk 406.3 ps and aclk 410.0 ps at SS, and 264.6 ps and
-248.6 ps at FF. The Liberty models give the insertion delay of each clock pin
+the top's registers as clk 412.6 ps and aclk 413.2 ps at SS, and 267.5 ps and
+247.6 ps at FF. The Liberty models give the insertion delay of each clock pin
 (``min_clock_tree_path`` and ``max_clock_tree_path``), which the chip's tree
 must balance against at the registers that exchange data with the block.
 
@@ -481,7 +480,7 @@ The func constraints give two cycles to the paths from ``scan_en`` and
 ``scan_in`` and to ``scan_out``, because scan data moves only in shift and
 ``scan_en`` changes only with the clocks held. The Liberty models carry no
 such exception. At SS the clock-to-output delay of ``scan_out[16]`` is
-1,094 ps to 1,495 ps over the model's range of slew and load, more than a clk
+1,062 ps to 1,386 ps over the model's range of slew and load, more than a clk
 period. The chip's func constraints must therefore repeat the two-cycle
 exceptions on these ports, or time the scan ports in shift mode only.
 
@@ -572,15 +571,15 @@ period, 445 ps, to the outside of the partition on inputs and on outputs.
      - 224 ps
 
 The budget tables show what the routed partition leaves of these budgets. At
-SS the smallest input setup slack is 3.0 ps (``cfg_nid`` and
-``cfg_store_base``) and the smallest output setup slack is 19.2 ps
-(``bun_data``). At FF the smallest hold slack is 17.0 ps (``grid_index``).
+SS the smallest input setup slack is 22.5 ps (``grid_data``) and the smallest
+output setup slack is 48.3 ps (``bun_data``). At FF the smallest hold slack is
+10.5 ps (``cfg_bundle``, ``cfg_seq_offset`` and ``est_data``).
 
 Flat timing counts the top's port budgets from the mean arrival over every
 register, the partitions' included, which at SS is later than the top's own
-mean (428.1 ps against 406.3 ps for clk). Its smallest margins are 0.7 ps of
-setup from ``grid_index[23]`` into the grid pin FIFO (func, SS) and 12.0 ps of
-hold inside a partition (FF).
+mean (428.1 ps against 412.6 ps for clk). Its smallest margins are 6.8 ps of
+setup from ``est_data[746]`` into the estimate pin FIFO (func, SS) and 12.1 ps
+of hold inside a partition's estimate FIFO (FF).
 
 Requirements on the chip
 ------------------------

@@ -14,16 +14,16 @@ nce_part,synth_cells,69035
 nce_part,timed_endpoints,65813
 nce_part,wire_length_um,546370
 nce_top,bench_pass_cycles,414
-nce_top,cell_area_um2,11866.4
+nce_top,cell_area_um2,11965.7
 nce_top,core_area_um2,177771
 nce_top,die_area_um2,178234
 nce_top,excepted_endpoints,33888
 nce_top,exceptions,7
-nce_top,hold_slack_ns,0.005232
+nce_top,hold_slack_ns,0.004492
 nce_top,multicycles,3
 nce_top,period_ns,0.741
-nce_top,power_mw,299.599
-nce_top,setup_slack_ns,0.027551
-nce_top,synth_cells,54765
+nce_top,power_mw,301.271
+nce_top,setup_slack_ns,0.023061
+nce_top,synth_cells,54254
 nce_top,timed_endpoints,92288
-nce_top,wire_length_um,1.0952e+06
+nce_top,wire_length_um,1.0951e+06

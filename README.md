@@ -21,11 +21,10 @@ south edge with the pin registers of the three buses. runs/part_routed.png shows
 
 ## Targets and results
 
-The figures come from one whole run, `make signoff` from an empty build at commit 97b062c with the
-release bars (runs/whole_run_97b062c.rst), unless a row says otherwise. Every power and IR figure, and
-every timing figure on an SRAM path, is an estimate, because the SRAM views are typical only. A second
-DRC draw then found two markers in that layout's partition, so it is not signed off; commit 16dfe6a
-changes the partition's routing, and its figures so far are in runs/whole_run_16dfe6a.rst.
+The figures come from one whole run, `make signoff SIGNOFF_ARGS=--record` from an empty build in a
+clean checkout of commit 2d00c8f (runs/whole_run_2d00c8f.rst), unless a row says otherwise. That run
+wrote runs/signoff.csv. Every power and IR figure, and every timing figure on an SRAM path, is an
+estimate, because the SRAM views are typical only.
 
 | Target | Specification | Result |
 |---|---|---|
@@ -34,51 +33,48 @@ changes the partition's routing, and its figures so far are in runs/whole_run_16
 | Line and branch coverage | at least 90% | top 99.9% and 99.3%; partition 100% and 100% |
 | Mutants caught, all and control | 26 of 30 and 14 of 20 | top 96.7% and 90.0%; partition 96.7% and 85.0% |
 | Partition cells (L = 2) | estimate 66,000, ceiling 132,000 | 69,035 synthesized |
-| Spine cells | estimate 30,000, ceiling 60,000 | 54,765 synthesized |
+| Spine cells | estimate 30,000, ceiling 60,000 | 54,254 synthesized |
 | Outline frozen at RTL freeze | partition at most 35,680 um2, top at most 178,240 um2 | 35,679 um2 and 178,234 um2 |
-| Partition setup and hold, extracted, func and shift, SS, TT and FF | no violation | setup +4.2 ps (SS), hold +11.2 ps (FF) |
-| Top setup and hold, extracted, func and shift, SS, TT and FF | no violation | setup +27.6 ps (SS), hold +5.2 ps (FF) |
-| Flat timing across both levels, extracted, func and shift, SS and FF | no violation | setup +0.7 ps (func SS), hold +12.0 ps (FF) |
-| Clock skew at port registers | 5% of the period or 30 ps of the mean | partition 14.3 ps, top 20.6 ps clk and 7.2 ps aclk (SS) |
-| clk and aclk insertion delay | equal | aclk 3.7 ps after clk at SS (own limit 15 ps); 16.1 ps before it at FF |
-| Partition utilization | 62% at the floorplan | 61.8% floorplan (commit e7d6818), 64.7% routed |
+| Partition setup and hold, extracted, func and shift, SS, TT and FF | no violation | setup +19.4 ps (SS), hold +10.3 ps (FF) |
+| Top setup and hold, extracted, func and shift, SS, TT and FF | no violation | setup +23.1 ps (SS), hold +4.5 ps (FF) |
+| Flat timing across both levels, extracted, func and shift, SS and FF | no violation | setup +6.8 ps (func SS), hold +12.1 ps (FF) |
+| Clock skew at port registers | 5% of the period or 30 ps of the mean | partition 13.8 ps, top 28.5 ps clk and 7.3 ps aclk (SS) |
+| clk and aclk insertion delay | equal | aclk 0.6 ps after clk at SS (own limit 15 ps); 19.9 ps before it at FF |
+| Partition utilization | 62% at the floorplan | 62.6% placed, 64.3% routed |
 | Channel between partitions | at most 12 um | 10.80 um |
-| SLVT share | at most 28% a level | partition 8.7%, top 7.0% placed |
+| SLVT share | at most 28% a level | partition 10.0%, top 7.8% placed |
 | Latency, south pins to the farthest partition's input register | at most 4 cycles | 4 registers |
 | Routing | no overflow, no router violation | 0 and 0 at both levels |
-| Static IR drop | 1% partition, 2% top (of 3% per rail) | partition 0.73% VDD, 0.70% VSS; top 1.34% VDD, 1.55% VSS at the bumps, each partition at 65 mW |
-| DRC and LVS | clean | LVS clean at both levels; DRC clean on the windows of the run (partition 76 of 380, top 362 of 1,806), but a second draw found two markers in the partition, fixed at 16dfe6a (see below) |
-| Sign-off in every mode at SS, TT and FF | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels under the release bars, 29 and 30 checks |
+| Static IR drop | 1% partition, 2% top (of 3% per rail) | partition 0.73% VDD, 0.69% VSS; top 1.45% VDD, 1.56% VSS at the bumps, each partition at 65.3 mW |
+| DRC and LVS | clean | LVS clean at both levels; DRC clean on the windows drawn (partition 76 of 380 in the run and 76 more in a second draw; top 362 of 1,806 in the run, second draw below) |
+| Sign-off in every mode at SS, TT and FF | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, 28 and 29 checks, without the release bars (see below) |
 
 ## What is closed and what is open
 
-Closed at commit 97b062c, apart from the partition's DRC markers below: the RTL of both levels at full size, frozen at commit 10ae977; the reference
+Closed at commit 2d00c8f: the RTL of both levels at full size, frozen at commit 10ae977; the reference
 model and the self-checking testbench; both levels built from an empty build to GDS with scan, clock
-trees, routing, a route-fix stage, fill, an ECO stage and the assembled GDS; one `make signoff` run
-with SIGNOFF PASS at both levels under the release bars, with the floorplan and scan checks, scan shift
-through all 20 chains, the reset simulation, both equivalence proofs, the clock checks and flat timing
-passing on the same build; the hand-off views, including the partition's budget tables and the flat
-timing reports, from that build.
+trees, routing, a route-fix stage, fill, an ECO stage and the assembled GDS; one `make signoff` from a
+clean checkout with SIGNOFF PASS at both levels, with the floorplan and scan checks, scan shift through
+all 20 chains, the reset simulation, both equivalence proofs, the clock checks and flat timing passing
+on the same build (205 minutes on 15 cores); runs/signoff.csv from that run; the hand-off views,
+including the partition's budget tables and the flat timing reports, from that build.
 
 Open:
 
-- Closure run. Commits f0bf33e, 1ceda15 and 2d00c8f keep every port buffer at its pin and close the
-  top's hold behind the partitions' outputs, its reset input and its output ports
-  (runs/port_buffers_vias.rst). A clean `make signoff SIGNOFF_ARGS=--record` of 2d00c8f gave SIGNOFF
-  PASS at the partition (28 checks, setup +19.4 ps, hold +10.3 ps) and a clean second DRC draw there
-  (runs/whole_run_2d00c8f.rst). The top's run on the same build had passed every check but the
-  exception audits when this was written, and its second DRC draw was still running. On the identical
-  build the top's slack and electrical checks passed (setup +23.1 ps, hold +4.5 ps) and flat timing
-  passed (+6.8 ps, func SS). runs/signoff.csv holds the partition's rows of that run and the top's of
-  an earlier layout. No commit yet has a whole run passing at both levels, nor the release bars on
-  it: the design is not signed off and release 1.0 is not made.
-- The flat setup margin was +0.7 ps on `grid_index[23]` into the grid FIFO (func SS) at 97b062c,
-  against +22.9 ps on the same path in the top's own timing. Flat timing counts the input budgets
-  from the mean clock arrival over every register, the partitions' included, which was 22 ps later.
-  On the layout of 16dfe6a flat timing gives +13.6 ps; which path sets it there was not worked out.
-- At FF, aclk reaches the top's registers 16.1 ps before clk; the clock check holds the two means
+- Release bars. The run recorded its figures (`SIGNOFF_ARGS=--record`), which the sign-off command
+  refuses together with `--release`, so the release bars have not been run on this build and release
+  1.0 is not made. `make signoff` with its default `--release` on this commit is the release run.
+- DRC is judged on sampled windows only; the windows not drawn are unchecked. The second draw at the
+  top (`--seed 2`) is recorded in runs/whole_run_2d00c8f.rst.
+- The flat setup margin is +6.8 ps, on `est_data[746]` into the estimate pin FIFO (func SS), against
+  +23.1 ps in the top's own sign-off. Flat timing counts the input budgets from the mean clock arrival
+  over every register, which the partitions' registers make 15.5 ps later than the top's own mean
+  (428.1 against 412.6 ps); u_part1's registers alone sit 44.5 ps late. The run record gives the path.
+- At FF, aclk reaches the top's registers 19.9 ps before clk; the clock check holds the two means
   within 15 ps at SS only. Timing at every corner includes the offset.
-- DRC is judged on sampled windows only; the windows not drawn are unchecked.
+- The top's flow repairs setup to a 15 ps margin and gives the 225 registers behind partition outputs
+  20 ps more hold margin, because the flow's extraction reads the top's long nets and deep clock tree
+  lighter than sign-off's (runs/port_buffers_vias.rst); the cause in the extractors was not found.
 - Surviving mutants: three at the top and four at the partition. Each was compared with the design at
   every port over 85 runs; those that differ at all do so only in a latency that the specification
   leaves free, so no test can separate them without a tighter specification
@@ -98,7 +94,9 @@ mutation checks; both levels' flows at full size to GDS, the partition first, wi
 router violation count and the routed slack of each level; the early sign-off of each placed level; the
 floorplan and scan checks; the reset and scan shift simulations and the equivalence proofs on each
 level's last netlist; the clock checks and flat timing. A miss that signoff/pending lists passes as open.
-The clean run of commit 7dcb04a passed all 25 steps, none of them open, in 25 minutes on 15 cores.
+The clean run of commit 7dcb04a passed all 25 steps, none of them open, in 25 minutes on 15 cores. CI on commit
+4adade7 failed the four steps that write a netlist, since a supply net had been marked do-not-touch;
+commit 1ceda15 fixes that, and the same steps pass in the whole run of 2d00c8f.
 
 `make signoff` builds both levels to GDS, runs the sign-off command on each, one after the other, with
 the release bars (`SIGNOFF_ARGS`, default `--release`; a run with `SIGNOFF_ARGS=--record` writes
