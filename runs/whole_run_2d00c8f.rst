@@ -103,7 +103,9 @@ DRC draws
 - nce_part, ``--only drc --seed 2 -j 3`` (own output folder), 22:01 to 22:34, beside the whole run:
   PASS, no judged marker on the second draw's 76 windows (24,211 markers in the 9 stock rules).
 - nce_top, ``--only drc --seed 2`` (own output folder), started at 22:34 at ``-j 3``, stopped at
-  00:08 after 83 of 362 windows when the whole run's DRC had finished, and started again at ``-j 11``.
+  00:08 after 83 of 362 windows when the whole run's DRC had finished, and run again at ``-j 11``
+  from 00:08 to 01:40: PASS, no judged marker on the second draw's 362 windows (192,784 markers in the
+  15 stock rules).
 
 Flat setup margin
 -----------------

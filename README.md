@@ -46,12 +46,13 @@ estimate, because the SRAM views are typical only.
 | Latency, south pins to the farthest partition's input register | at most 4 cycles | 4 registers |
 | Routing | no overflow, no router violation | 0 and 0 at both levels |
 | Static IR drop | 1% partition, 2% top (of 3% per rail) | partition 0.73% VDD, 0.69% VSS; top 1.45% VDD, 1.56% VSS at the bumps, each partition at 65.3 mW |
-| DRC and LVS | clean | LVS clean at both levels; DRC clean on the windows drawn (partition 76 of 380 in the run and 76 more in a second draw; top 362 of 1,806 in the run, second draw below) |
+| DRC and LVS | clean | LVS clean at both levels; DRC clean on the windows drawn (partition 76 of 380 in the run and 76 in a second draw, top 362 of 1,806 in each) |
 | Sign-off in every mode at SS, TT and FF | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, 28 and 29 checks, without the release bars (see below) |
 
 ## What is closed and what is open
 
-Closed at commit 2d00c8f: the RTL of both levels at full size, frozen at commit 10ae977; the reference
+The design is signed off at commit 2d00c8f, as one `make signoff` from a clean checkout gave SIGNOFF
+PASS at both levels with every own script passing. Closed there: the RTL of both levels at full size, frozen at commit 10ae977; the reference
 model and the self-checking testbench; both levels built from an empty build to GDS with scan, clock
 trees, routing, a route-fix stage, fill, an ECO stage and the assembled GDS; one `make signoff` from a
 clean checkout with SIGNOFF PASS at both levels, with the floorplan and scan checks, scan shift through
@@ -64,8 +65,8 @@ Open:
 - Release bars. The run recorded its figures (`SIGNOFF_ARGS=--record`), which the sign-off command
   refuses together with `--release`, so the release bars have not been run on this build and release
   1.0 is not made. `make signoff` with its default `--release` on this commit is the release run.
-- DRC is judged on sampled windows only; the windows not drawn are unchecked. The second draw at the
-  top (`--seed 2`) is recorded in runs/whole_run_2d00c8f.rst.
+- DRC is judged on sampled windows only. A second draw (`--seed 2`) at each level on the same build
+  was clean too (runs/whole_run_2d00c8f.rst); the windows that neither draw took are unchecked.
 - The flat setup margin is +6.8 ps, on `est_data[746]` into the estimate pin FIFO (func SS), against
   +23.1 ps in the top's own sign-off. Flat timing counts the input budgets from the mean clock arrival
   over every register, which the partitions' registers make 15.5 ps later than the top's own mean
