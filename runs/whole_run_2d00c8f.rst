@@ -152,10 +152,21 @@ Wall time
    * - Whole run
      - 205 min
 
+Release bars on the same build
+------------------------------
+
+With runs/signoff.csv committed (``20bf1db``, whose stage inputs equal those of ``2d00c8f``), the
+partition was run under the release bars on the same build, ``signoff run signoff/nce_part.toml
+--release -j 4`` with its own output folder, 01:13 to 02:21 (beside the top's second DRC draw)::
+
+    SIGNOFF PASS nce_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its record check compared the figures with runs/signoff.csv and passed (16 items).
+
 Not run
 -------
 
-- The release bars. ``--release`` cannot be combined with ``--record``, and the release run
-  (``make signoff`` with its default arguments on the commit that holds these figures) was not made.
+- The top under the release bars. Its run takes about 150 minutes, most of it the exception audits,
+  and was not made, so release 1.0 is not made.
 - DRC on the windows that neither draw took. The two draws cover at most 152 of the partition's 380
   windows and 724 of the top's 1,806.

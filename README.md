@@ -63,8 +63,9 @@ including the partition's budget tables and the flat timing reports, from that b
 Open:
 
 - Release bars. The run recorded its figures (`SIGNOFF_ARGS=--record`), which the sign-off command
-  refuses together with `--release`, so the release bars have not been run on this build and release
-  1.0 is not made. `make signoff` with its default `--release` on this commit is the release run.
+  refuses together with `--release`. On the same build the partition then passed the release bars
+  (SIGNOFF PASS, 29 checks, its record check included); the top's release run has not been made, so
+  release 1.0 is not made. `make signoff` with its default `--release` is the release run.
 - DRC is judged on sampled windows only. A second draw (`--seed 2`) at each level on the same build
   was clean too (runs/whole_run_2d00c8f.rst); the windows that neither draw took are unchecked.
 - The flat setup margin is +6.8 ps, on `est_data[746]` into the estimate pin FIFO (func SS), against
