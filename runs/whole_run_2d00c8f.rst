@@ -157,7 +157,7 @@ Release bars on the same build
 
 With runs/signoff.csv committed (``20bf1db``, whose stage inputs equal those of ``2d00c8f``), the
 partition was run under the release bars on the same build, ``signoff run signoff/nce_part.toml
---release -j 4`` with its own output folder, 01:13 to 02:21 (beside the top's second DRC draw)::
+--release -j 4`` with its own output folder, 01:10 to 02:21 (beside the top's second DRC draw)::
 
     SIGNOFF PASS nce_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
