@@ -30,7 +30,8 @@ collected (run record "Whole run of commit 2d00c8f").
    * - ``nce_top.lef``
      - abstract of the block, 428.652 x 415.800 um, with the signal pins on M5
        at the south and north edges, VDD and VSS on the M9 straps, and the
-       whole outline obstructed on M1 to M9
+       whole outline obstructed on M1 to M9. ``clk`` and ``aclk`` are signal
+       pins here (USE SIGNAL), and clock pins in the Liberty models.
    * - ``nce_top.ss.lib``, ``nce_top.tt.lib``, ``nce_top.ff.lib``
      - timing models of the block, written one corner a session from the
        extracted layout and the func constraints, without port drivers. They
@@ -95,36 +96,76 @@ before reading the constraints. Sign-off reads them after the parasitics.
 Without the helper, the ``source`` line is removed and each
 ``[at_mean_arrival CLOCK]`` is replaced at every corner either by
 ``-clock CLOCK -reference_pin PIN`` or by ``-clock CLOCK`` with the reference
-arrival added to every ``-max`` and ``-min`` figure of that clock. The
-partition's budget tables name the reference pin and its arrival in their
-third header line. The hand-off has no such table for the top. The flat
-timing reports give the mean arrival over the top's own registers, which is
-the set that the top's helper averages.
+arrival added to every ``-max`` and ``-min`` figure of that clock. The table
+below gives the pins and arrivals that sign-off resolved on its own
+extraction of the routed layout.
 
-.. list-table:: Resolved clock references
+.. list-table:: Resolved clock references at sign-off
    :header-rows: 1
-   :widths: 14 10 24 52
+   :widths: 12 8 8 14 58
 
    * - Level
      - Corner
-     - Reference arrival
-     - Taken from
+     - Clock
+     - Mean arrival
+     - Reference pin
    * - ``nce_part``
      - SS
-     - clk 308.1 ps
-     - budget table, at ``u_est_fifo.g_entry[4].stored[163]$_DFF_P_/CLK``
+     - clk
+     - 307.5 ps
+     - ``u_est_fifo.in_data_q[185]$_DFF_P_/CLK``
+   * - ``nce_part``
+     - TT
+     - clk
+     - 232.9 ps
+     - ``u_bias.issued_raddr[1]$_DFFE_PP_/CLK``
    * - ``nce_part``
      - FF
-     - clk 190.5 ps
-     - budget table, at ``start_rb_q[23]$_DFF_P_/CLK``
+     - clk
+     - 191.0 ps
+     - ``g_lane[1].u_lane.terms[15]$_DFF_P_/CLK``
    * - ``nce_top``
      - SS
-     - clk 412.6 ps, aclk 413.2 ps
-     - flat timing reports, mean over the top's registers
+     - clk
+     - 433.9 ps
+     - ``u_smooth.window_cur[141]$_DFF_P_/CLK``
+   * - ``nce_top``
+     - SS
+     - aclk
+     - 425.0 ps
+     - ``u_regfile.pending_cfg3[5]$_DFFE_PP_/CLK``
+   * - ``nce_top``
+     - TT
+     - clk
+     - 339.4 ps
+     - ``u_grid_fifo.spare_data[423]$_DFF_P_/CLK``
+   * - ``nce_top``
+     - TT
+     - aclk
+     - 319.4 ps
+     - ``u_regfile.pending_cfg5[76]$_DFFE_PP_/CLK``
    * - ``nce_top``
      - FF
-     - clk 267.5 ps, aclk 247.6 ps
-     - flat timing reports, mean over the top's registers
+     - clk
+     - 286.6 ps
+     - ``u_grid_fifo.out_data[536]$_DFF_P_/CLK``
+   * - ``nce_top``
+     - FF
+     - aclk
+     - 258.3 ps
+     - ``u_regfile.pending_cfg2[18]$_DFFE_PP_/CLK``
+
+The SPEF files of the hand-off, the partition's budget tables and the flat
+timing reports come from the flow's own extraction, which is not sign-off's.
+On the partition the two agree within 1 ps on the mean arrival, and the budget
+tables name a reference pin of their own (308.1 ps at SS and 190.5 ps at FF).
+On the top, the flow's extraction reads the clock tree lighter, and the mean
+arrival over the top's registers in the flat timing reports is 412.6 ps for
+clk and 413.2 ps for aclk at SS, and 267.5 ps and 247.6 ps at FF, between 11
+and 21 ps earlier than the table above. Timing the block with the hand-off's
+SPEF therefore counts the top's budgets from an earlier edge than sign-off
+did. The cause of the difference between the two extractions has not been
+found.
 
 .. list-table:: Budget table columns
    :header-rows: 1
@@ -314,7 +355,8 @@ whole die, with VDD and VSS alternating, so that each rail has a bump every
 bump is a VDD bump centred at (14.326, 20.400) um, and a bump is VDD where its
 column and row numbers add up to an even number. Each bump has a 16 um square
 pad and feeds the M9 straps of its net under the pad at points 4 um apart,
-1,088 points per rail. A different bump pattern must be analysed again.
+1,088 points per rail. The drop figures below hold for this pattern, and
+any other pattern must be analysed again.
 
 The requirement allows a static drop of 3% per rail. The design
 specification's floorplan section shares it as 1% inside a partition and 2%
@@ -379,10 +421,17 @@ Paths between the two clocks are timed in the block's own constraints like
 any other path, with the 22 ps setup and 8 ps hold uncertainty that both
 clocks carry in both modes. The Liberty models have no arc between the two
 clocks, so the chip's timing cannot see these paths, and the chip must keep
-the two clocks aligned at the pins. Inside the block both trees are built to
-the same insertion delay. The flat timing reports give the mean arrival at
-the top's registers as clk 412.6 ps and aclk 413.2 ps at SS, and 267.5 ps and
-247.6 ps at FF. The Liberty models give the insertion delay of each clock pin
+the two clocks aligned at the pins. In the top's sign-off (func mode) the
+smallest hold slack from an aclk register to a clk register is 18.1 ps at FF,
+and from a clk register to an aclk register 42.3 ps at FF, while every setup
+slack between the two clocks exceeds 200 ps. The rising edge of aclk at its
+pin may therefore lead the aligned edge of clk by at most 18 ps, and trail it
+by at most 42 ps.
+
+Inside the block the two trees were balanced at SS. At sign-off the mean
+arrival of aclk at the top's registers is 8.9 ps earlier than that of clk at
+SS and 28.3 ps earlier at FF (table of resolved clock references). The
+Liberty models give the insertion delay of each clock pin
 (``min_clock_tree_path`` and ``max_clock_tree_path``), which the chip's tree
 must balance against at the registers that exchange data with the block.
 
@@ -398,11 +447,11 @@ must balance against at the registers that exchange data with the block.
      - the clk domain: pin FIFOs and output stage, spine, and the partitions
        through one register in the spine and one more in each partition
      - ``u_clk_reset``, and ``u_port_reset`` for the pin handshakes
-     - 370.5 ps after clk
+     - 370.5 ps after the clk reference
    * - ``aresetn``
      - the aclk domain: register file and AXI4-Lite port
      - ``u_aclk_reset``
-     - 741 ps after aclk
+     - 741 ps after the aclk reference
 
 Both resets are active low and asserted asynchronously. Each synchronizer
 asserts its output at once and releases it two edges of its own clock after
@@ -415,7 +464,10 @@ Either reset may be asserted alone, with the effects given in the interface
 specification's reset section. At power-up both must be asserted. The
 constraints time the release of each reset as a synchronous input against the
 budget in the table, with recovery and removal checks on the synchronizer
-flops, and the chip must release them within it. A later release is still
+flops, and the chip must release them within it. Like every port budget, the
+release budget counts from the clock's reference arrival at the top's
+registers, not from the edge at the pin (about 434 ps later for clk at SS, see
+the table of resolved clock references). A later release is still
 resolved by the synchronizers, but the two synchronizers of ``rst_n`` can
 then leave reset one clk cycle apart, which no simulation covers.
 
@@ -464,10 +516,10 @@ placement.
      - inverted
 
 ASAP7's scan flop has only an inverted output, and each flop feeds the next
-one's scan input from it, so the data is inverted at every flop. A chain of
-odd length delivers its ``scan_in`` data inverted at ``scan_out``, and a chain
-of even length delivers it true. Patterns must be generated from the routed
-netlists.
+one's scan input from it, so the data is inverted at every flop. Some links
+also pass through inverters, an even number in every chain, so a chain of
+odd length delivers its ``scan_in`` data inverted at ``scan_out``, as the last
+column of the table gives. Patterns must be generated from the routed netlists.
 
 In shift mode both clocks run at 10 ns with ``scan_en`` at 1, and a load of
 the longest chain takes 5,399 cycles. The tester changes ``scan_en`` only
@@ -570,10 +622,14 @@ period, 445 ps, to the outside of the partition on inputs and on outputs.
      - 254 ps
      - 224 ps
 
-The budget tables show what the routed partition leaves of these budgets. At
-SS the smallest input setup slack is 22.5 ps (``grid_data``) and the smallest
-output setup slack is 48.3 ps (``bun_data``). At FF the smallest hold slack is
-10.5 ps (``cfg_bundle``, ``cfg_seq_offset`` and ``est_data``).
+The budget tables show what the routed partition leaves of these budgets, as
+the flow's own timing reads it. At SS the smallest input setup slack is
+22.5 ps (``grid_data``) and the smallest output setup slack is 48.3 ps
+(``bun_data``). At FF the smallest hold slack is 10.5 ps (``cfg_bundle``,
+``cfg_seq_offset``, ``est_data`` and ``grid_data``). The partition's sign-off
+reads the same paths on its own extraction and gives 19.4 ps of input setup
+(``grid_data[108]``), 67.9 ps of output setup (``bun_data[68]``) and 10.3 ps of
+hold (``grid_index[16]``), and these figures are the binding ones.
 
 Flat timing counts the top's port budgets from the mean arrival over every
 register, the partitions' included, which at SS is later than the top's own
@@ -584,11 +640,12 @@ of hold inside a partition's estimate FIFO (FF).
 Requirements on the chip
 ------------------------
 
-* VDD and VSS on the M9 straps, from bumps at least as dense as the pattern
-  in the supply section, with the drop ahead of the bumps budgeted outside
+* VDD and VSS on the M9 straps, from the bump pattern of the supply section
+  or one analysed again, with the drop ahead of the bumps budgeted outside
   the block's 3%.
-* clk and aclk as in the clocks table, aligned at the pins, with the chip's
-  tree balanced against the insertion delays of the Liberty models.
+* clk and aclk as in the clocks table, with the rising edge of aclk at most
+  18 ps before and 42 ps after the aligned edge of clk at the pins, and the
+  chip's tree balanced against the insertion delays of the Liberty models.
 * Both resets asserted at power-up with the clocks running, and each
   released within its budget.
 * ``scan_en`` at 0 in functional operation, the shift protocol of the test
