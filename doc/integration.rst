@@ -15,8 +15,9 @@ list of checksums. It runs flat timing again whenever a flat timing report
 is missing or older than either level's ECO database, so every view comes
 from the same build. ``make signoff`` ends with this step.
 The figures in these notes (budgets, clock arrivals, drops and power) come
-from the whole run of commit 2d00c8f, the build whose views ``make signoff``
-collected (run record "Whole run of commit 2d00c8f").
+from the release run of release 1.0, commit dc75b39, the build whose views
+``make signoff`` collected (run record "Release 1.0"). That build is byte for
+byte the one of commit 2d00c8f.
 
 .. list-table::
    :header-rows: 1

@@ -248,6 +248,26 @@ Area is the standard-cell area without taps, fill and macros.
      - 0
      - 11,966
      - whole_run_2d00c8f
+   * - ``dc75b39``
+     - partition
+     - release 1.0, whole build and sign-off, release bars
+     - +19.4
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 10,755
+     - release_1.0
+   * - ``dc75b39``
+     - top
+     - release 1.0, whole build and sign-off, release bars
+     - +23.1
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0
+     - 11,966
+     - release_1.0
 
 The rows of ``7bd3aaa``, ``df4a701`` and ``c690772`` come from clean checkouts run as CI runs them
 (``bash .ci/run``); the partition's routed figures of ``df4a701`` and ``c690772`` are the flow's own report on
@@ -255,6 +275,6 @@ extracted wires at SS and FF; the row of ``ec34ca4`` is sign-off's slack check. 
 are whole sign-off runs, and the ECO row gives the flow's extraction and flat timing, since sign-off was not
 run again on it. The row of ``0714917`` is sign-off's run of every check but DRC, whose DRC ran alone beside
 it. The row of ``28ececd`` is a whole sign-off run; its cell area is the flow's
-report, from the same build. The rows of ``97b062c`` and ``2d00c8f`` each come from one ``make signoff``
+report, from the same build. The rows of ``97b062c``, ``2d00c8f`` and ``dc75b39`` each come from one ``make signoff``
 from an empty build, and their cell areas are sign-off's. The builds of ``1ceda15`` and of the changes
 that led to ``2d00c8f`` were judged with single sign-off checks only (port_buffers_vias).

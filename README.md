@@ -21,9 +21,11 @@ south edge with the pin registers of the three buses. runs/part_routed.png shows
 
 ## Targets and results
 
-The figures come from one whole run, `make signoff SIGNOFF_ARGS=--record` from an empty build in a
-clean checkout of commit 2d00c8f (runs/whole_run_2d00c8f.rst), unless a row says otherwise. That run
-wrote runs/signoff.csv. Every power and IR figure, and every timing figure on an SRAM path, is an
+The figures come from the release run of release 1.0: `make signoff`, with the release bars, from an
+empty build in a clean checkout of commit dc75b39 (runs/release_1.0.rst), unless a row says otherwise.
+That build is byte for byte the one of commit 2d00c8f, whose recording run (`SIGNOFF_ARGS=--record`,
+runs/whole_run_2d00c8f.rst) wrote runs/signoff.csv, and the release run's record check compared every
+recorded figure with that file. Every power and IR figure, and every timing figure on an SRAM path, is an
 estimate, because the SRAM views are typical only.
 
 | Target | Specification | Result |
@@ -37,9 +39,9 @@ estimate, because the SRAM views are typical only.
 | Outline frozen at RTL freeze | partition at most 35,680 um2, top at most 178,240 um2 | 35,679 um2 and 178,234 um2 |
 | Partition setup and hold, extracted, func and shift, SS, TT and FF | no violation | setup +19.4 ps (SS), hold +10.3 ps (FF) |
 | Top setup and hold, extracted, func and shift, SS, TT and FF | no violation | setup +23.1 ps (SS), hold +4.5 ps (FF) |
-| Flat timing across both levels, extracted, func and shift, SS and FF | no violation | setup +6.8 ps (func SS), hold +12.1 ps (FF) |
+| Flat timing across both levels, extracted, func and shift, SS and FF | no violation | setup +6.8 ps (func SS), hold +12.1 ps (FF) on the flow's extraction; +15.0 ps and +0.5 ps on sign-off's |
 | Clock skew at port registers | 5% of the period or 30 ps of the mean | partition 13.8 ps, top 28.5 ps clk and 7.3 ps aclk (SS) |
-| clk and aclk insertion delay | equal | aclk 0.6 ps after clk at SS (own limit 15 ps); 19.9 ps before it at FF |
+| clk and aclk insertion delay | equal | aclk 0.6 ps after clk at SS (own limit 15 ps) and 19.9 ps before it at FF on the flow's extraction; 8.9 and 28.3 ps before it on sign-off's |
 | Partition utilization | 62% at the floorplan | 62.6% placed, 64.3% routed |
 | Channel between partitions | at most 12 um | 10.80 um |
 | SLVT share | at most 28% a level | partition 10.0%, top 7.8% placed |
@@ -47,41 +49,51 @@ estimate, because the SRAM views are typical only.
 | Routing | no overflow, no router violation | 0 and 0 at both levels |
 | Static IR drop | 1% partition, 2% top (of 3% per rail) | partition 0.73% VDD, 0.69% VSS; top 1.45% VDD, 1.56% VSS at the bumps, each partition at 65.3 mW |
 | DRC and LVS | clean | LVS clean at both levels; DRC clean on the windows drawn (partition 76 of 380 in the run and 76 in a second draw, top 362 of 1,806 in each) |
-| Sign-off in every mode at SS, TT and FF | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, 28 and 29 checks, without the release bars (see below) |
+| Sign-off in every mode at SS, TT and FF | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels under the release bars, 29 and 30 checks |
 
 ## What is closed and what is open
 
-The design is signed off at commit 2d00c8f, as one `make signoff` from a clean checkout gave SIGNOFF
-PASS at both levels with every own script passing. Closed there: the RTL of both levels at full size, frozen at commit 10ae977; the reference
-model and the self-checking testbench; both levels built from an empty build to GDS with scan, clock
-trees, routing, a route-fix stage, fill, an ECO stage and the assembled GDS; one `make signoff` from a
-clean checkout with SIGNOFF PASS at both levels, with the floorplan and scan checks, scan shift through
-all 20 chains, the reset simulation, both equivalence proofs, the clock checks and flat timing passing
-on the same build (205 minutes on 15 cores); runs/signoff.csv from that run; the hand-off views,
-including the partition's budget tables and the flat timing reports, from that build.
+Release 1.0 is the design of commit dc75b39. One `make signoff` from a clean checkout of that commit gave
+SIGNOFF PASS at both levels under the release bars, with nothing open, and every own script passed on
+the same build, in 178 minutes on 15 cores (runs/release_1.0.rst). The commits after dc75b39 change
+only the README, the integration notes and runs/. The repository keeps no tags.
+
+Closed in release 1.0: the RTL of both levels at full size, frozen at commit 10ae977; the reference model
+and the self-checking testbench; both levels built from an empty build to GDS with scan, clock trees,
+routing, a route-fix stage, fill, an ECO stage and the assembled GDS; sign-off at both levels under the
+release bars, with the floorplan and scan checks, scan shift through all 20 chains, the reset
+simulation, both equivalence proofs, the clock checks and flat timing passing on the same build; the
+hand-off views of that build with their checksums, including the partition's LEF, Liberty and budget
+tables and the flat timing reports.
 
 Open:
 
-- Release bars. The run recorded its figures (`SIGNOFF_ARGS=--record`), which the sign-off command
-  refuses together with `--release`. On the same build the partition then passed the release bars
-  (SIGNOFF PASS, 29 checks, its record check included); the top's release run has not been made, so
-  release 1.0 is not made. `make signoff` with its default `--release` is the release run.
-- DRC is judged on sampled windows only. A second draw (`--seed 2`) at each level on the same build
-  was clean too (runs/whole_run_2d00c8f.rst); the windows that neither draw took are unchecked.
-- The flat setup margin is +6.8 ps, on `est_data[746]` into the estimate pin FIFO (func SS), against
-  +23.1 ps in the top's own sign-off. Flat timing counts the input budgets from the mean clock arrival
-  over every register, which the partitions' registers make 15.5 ps later than the top's own mean
-  (428.1 against 412.6 ps); u_part1's registers alone sit 44.5 ps late. The run record gives the path.
-- At FF, aclk reaches the top's registers 19.9 ps before clk; the clock check holds the two means
-  within 15 ps at SS only. Timing at every corner includes the offset.
-- The top's flow repairs setup to a 15 ps margin and gives the 225 registers behind partition outputs
-  20 ps more hold margin, because the flow's extraction reads the top's long nets and deep clock tree
-  lighter than sign-off's (runs/port_buffers_vias.rst); the cause in the extractors was not found.
+- DRC is judged on sampled windows only (76 of the partition's 380 and 362 of the top's 1,806). A second
+  draw (`--seed 2`) at each level on the same build was clean too (runs/whole_run_2d00c8f.rst); the
+  windows that neither draw took are unchecked. LVS traces metal and vias to the cell pins, since the kit
+  has no LVS deck.
+- The hand-off's SPEF files, the partition's budget tables and flat timing come from the flow's own
+  extraction. Sign-off's extraction reads the top's clock tree heavier, so that its mean clock arrival at
+  the top's registers is 11 to 21 ps later (433.9 against 412.6 ps for clk at SS); the cause was not
+  found (runs/port_buffers_vias.rst). The top's flow therefore repairs setup to a 15 ps margin and gives
+  the 225 registers behind partition outputs 20 ps more hold margin.
+- Flat timing margins are thin. On the flow's extraction the worst setup is +6.8 ps, on `est_data[746]`
+  into the estimate pin FIFO (func SS), against +23.1 ps in the top's own sign-off. On sign-off's
+  extraction, run once on the release build, setup is +15.0 ps and hold at FF +0.5 ps (`est_valid` into
+  the estimate pin FIFO). Flat timing counts the top's port budgets from the mean clock arrival over
+  every register, and the partitions' registers move that mean away from the top's own (u_part1's sit
+  about 45 ps late at SS, u_part3's 12 to 31 ps early at FF). The release record gives the paths.
+- aclk reaches the top's registers before clk at FF (19.9 ps on the flow's extraction, 28.3 ps on
+  sign-off's); the own clock check holds the two means within 15 ps at SS only. Timing at every corner
+  includes the offset, and the integration notes give the chip's allowed offset at the pins.
 - Surviving mutants: three at the top and four at the partition. Each was compared with the design at
   every port over 85 runs; those that differ at all do so only in a latency that the specification
   leaves free, so no test can separate them without a tighter specification
   (runs/mutants_coverage.rst).
 - Every power and IR figure, and every timing figure on an SRAM path, rests on typical-only SRAM views.
+  One set of RC rules serves the slow and the fast corner, since the kit has one.
+- Sign-off's RTL comparison of the partition rests 2,870 of its 39,263 compare points on random cycles
+  rather than a proof; the own equivalence proof of the routed netlist against the RTL is complete.
 - The top's Liberty views carry no timing exceptions, so the scan ports' two-cycle paths must be
   repeated in the chip's constraints (integration notes, test section).
 
@@ -96,9 +108,8 @@ mutation checks; both levels' flows at full size to GDS, the partition first, wi
 router violation count and the routed slack of each level; the early sign-off of each placed level; the
 floorplan and scan checks; the reset and scan shift simulations and the equivalence proofs on each
 level's last netlist; the clock checks and flat timing. A miss that signoff/pending lists passes as open.
-The clean run of commit 7dcb04a passed all 25 steps, none of them open, in 25 minutes on 15 cores. CI on commit
-4adade7 failed the four steps that write a netlist, since a supply net had been marked do-not-touch;
-commit 1ceda15 fixes that, and the same steps pass in the whole run of 2d00c8f.
+The clean run of commit 7dcb04a passed all 25 steps, none of them open, in 25 minutes on 15 cores, and CI
+passed on commit dc75b39, the commit of release 1.0, in 24 minutes.
 
 `make signoff` builds both levels to GDS, runs the sign-off command on each, one after the other, with
 the release bars (`SIGNOFF_ARGS`, default `--release`; a run with `SIGNOFF_ARGS=--record` writes
