@@ -108,8 +108,9 @@ mutation checks; both levels' flows at full size to GDS, the partition first, wi
 router violation count and the routed slack of each level; the early sign-off of each placed level; the
 floorplan and scan checks; the reset and scan shift simulations and the equivalence proofs on each
 level's last netlist; the clock checks and flat timing. A miss that signoff/pending lists passes as open.
-The clean run of commit 7dcb04a passed all 25 steps, none of them open, in 25 minutes on 15 cores, and CI
-passed on commit dc75b39, the commit of release 1.0, in 24 minutes.
+The clean run of commit 7dcb04a passed all 25 steps, none of them open, in 25 minutes on 15 cores. CI
+passed on commit dc75b39, the commit of release 1.0, and `bash .ci/run` with an empty HOME in a clean
+clone of commit 4d877d9, which records the release, passed all 25 steps in 24 minutes.
 
 `make signoff` builds both levels to GDS, runs the sign-off command on each, one after the other, with
 the release bars (`SIGNOFF_ARGS`, default `--release`; a run with `SIGNOFF_ARGS=--record` writes
