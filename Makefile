@@ -19,6 +19,8 @@ part_DENSITY := 0.65
 part_IMAGE := 0.2
 part_ECO_MARGIN := 0
 part_ECO_HOLD :=
+# hold repairs aim just under zero, which leaves out the repair's padding of ends that meet hold narrowly
+part_HOLD_MARGIN := -0.001
 part_SETUP_MARGIN := 0
 part_FILES = $(PART_FILES)
 top_DESIGN := nce_top
@@ -29,17 +31,20 @@ top_BOTTOM_LAYER := M2
 top_TOP_LAYER := M7
 top_DENSITY := 0.60
 top_IMAGE := 0.25
-top_ECO_MARGIN := 25
-top_ECO_HOLD := 12
-top_SETUP_MARGIN := 15
+# the ECO times both corners in one session, whose port budgets take a reference pin chosen over both; it read
+# setup +0.1 ps and hold +0.1 ps where the final reports at SS alone and FF alone read -0.9 and -0.4 ps
+top_ECO_MARGIN := 2
+top_ECO_HOLD := 2
+top_HOLD_MARGIN := -0.001
+top_SETUP_MARGIN := 0
 top_FILES = $(TOP_FILES)
 
 level_env = DESIGN=$($(1)_DESIGN) BUILD=build/$(1) MEMORIES="$($(1)_MEMORIES)" BLOCKS="$($(1)_BLOCKS)" \
   BOTTOM_LAYER=$($(1)_BOTTOM_LAYER) TOP_LAYER=$($(1)_TOP_LAYER) PLACE_DENSITY=$($(1)_DENSITY) IMAGE_RESOLUTION=$($(1)_IMAGE) \
-  ECO_MARGIN=$($(1)_ECO_MARGIN) ECO_HOLD=$($(1)_ECO_HOLD) SETUP_MARGIN=$($(1)_SETUP_MARGIN) \
+  ECO_MARGIN=$($(1)_ECO_MARGIN) ECO_HOLD=$($(1)_ECO_HOLD) HOLD_MARGIN=$($(1)_HOLD_MARGIN) SETUP_MARGIN=$($(1)_SETUP_MARGIN) \
   PILOT_MACROS="*u_pilot_buffer*" ESTIMATE_MACROS="*u_estimate_buffer*" STORE_MACROS="*u_accum*"
 
-STAGES := floorplan macros pins grid scan global_place detail_place cts global_route detail_route route_fix fill eco
+STAGES := floorplan macros pins grid scan global_place detail_place cts global_route detail_route route_hold route_fix fill eco
 
 .PHONY: all part top top-routed clean-part clean-top FORCE
 all: part top
@@ -77,12 +82,13 @@ SIG_$(1)/scan = flow/scan.tcl
 SIG_$(1)/global_place = flow/global_place.tcl $(wildcard flow/$(1)_pin_registers.tcl) flow/stitch.tcl flow/scan_procs.tcl flow/views.tcl constraints/$($(1)_DESIGN).func.sdc
 SIG_$(1)/detail_place = flow/detail_place.tcl flow/views.tcl constraints/$($(1)_DESIGN).func.sdc
 SIG_$(1)/report = flow/report.tcl flow/views.tcl constraints/$($(1)_DESIGN).func.sdc
-SIG_$(1)/cts = flow/cts.tcl flow/views.tcl constraints/$($(1)_DESIGN).func.sdc
+SIG_$(1)/cts = flow/cts.tcl flow/scan_procs.tcl flow/views.tcl constraints/$($(1)_DESIGN).func.sdc
 SIG_$(1)/global_route = flow/global_route.tcl flow/views.tcl constraints/$($(1)_DESIGN).func.sdc
 SIG_$(1)/detail_route = flow/detail_route.tcl tools/layout_hooks.tcl flow/views.tcl constraints/$($(1)_DESIGN).func.sdc
+SIG_$(1)/route_hold = flow/route_hold.tcl flow/views.tcl flow/parasitics.tcl flow/extract.tcl constraints/$($(1)_DESIGN).func.sdc
 SIG_$(1)/route_fix = flow/route_fix.tcl tools/layout_hooks.tcl flow/views.tcl constraints/$($(1)_DESIGN).func.sdc
 SIG_$(1)/fill = flow/fill.tcl flow/views.tcl
-SIG_$(1)/eco = flow/eco.tcl flow/views.tcl constraints/$($(1)_DESIGN).func.sdc
+SIG_$(1)/eco = flow/eco.tcl flow/views.tcl flow/parasitics.tcl flow/extract.tcl constraints/$($(1)_DESIGN).func.sdc
 SIG_$(1)/final_report = flow/final_report.tcl flow/views.tcl constraints/$($(1)_DESIGN).func.sdc
 SIG_$(1)/gds = flow/gds.py
 
@@ -108,13 +114,17 @@ build/$(1)/global_route.odb: build/$(1)/cts.odb build/$(1)/global_route.sig
 	$(call level_env,$(1)) $(call layout,flow/global_route.tcl,build/$(1)/global_route.log)
 build/$(1)/detail_route.odb: build/$(1)/global_route.odb build/$(1)/detail_route.sig
 	$(call level_env,$(1)) $(call layout,flow/detail_route.tcl,build/$(1)/detail_route.log)
-build/$(1)/route_fix.odb: build/$(1)/detail_route.odb build/$(1)/route_fix.sig
+build/$(1)/route_hold.odb: build/$(1)/detail_route.odb build/$(1)/route_hold.sig
+	$(call level_env,$(1)) $(call layout,flow/route_hold.tcl,build/$(1)/route_hold.log)
+build/$(1)/route_fix.odb: build/$(1)/route_hold.odb build/$(1)/route_fix.sig
 	$(call level_env,$(1)) $(call layout,flow/route_fix.tcl,build/$(1)/route_fix.log)
 build/$(1)/fill.odb build/$(1)/final.def &: build/$(1)/route_fix.odb build/$(1)/fill.sig
 	$(call level_env,$(1)) $(call layout,flow/fill.tcl,build/$(1)/fill.log)
-build/$(1)/eco.odb build/$(1)/eco.def &: build/$(1)/fill.odb build/$(1)/eco.sig
+build/$(1)/eco.odb build/$(1)/eco.def build/$(1)/eco.spef &: build/$(1)/fill.odb build/$(1)/eco.sig
 	$(call level_env,$(1)) $(call layout,flow/eco.tcl,build/$(1)/eco.log)
 	$(call level_env,$(1)) ECO_APPLY=1 $(call layout,flow/eco.tcl,build/$(1)/eco_apply.log)
+	$(call level_env,$(1)) EXTRACT_DEF=build/$(1)/eco.def EXTRACT_SPEF=build/$(1)/eco.spef \
+	  openroad -no_splash -no_init -threads 1 -exit flow/extract.tcl > build/$(1)/eco.extract.log 2>&1
 build/$(1)/final.ss.summary.txt build/$(1)/final.ff.summary.txt build/$(1)/final.v build/$(1)/final.ss.spef \
   build/$(1)/final.ff.spef &: build/$(1)/eco.odb build/$(1)/final_report.sig
 	$(call level_env,$(1)) CORNER=SS $(call layout,flow/final_report.tcl,build/$(1)/final_report.ss.log)
@@ -140,6 +150,7 @@ image-$(1): build/$(1)/detail_place.png
 cts-$(1): build/$(1)/cts.odb
 global-route-$(1): build/$(1)/global_route.odb
 detail-route-$(1): build/$(1)/detail_route.odb
+route-hold-$(1): build/$(1)/route_hold.odb
 route-fix-$(1): build/$(1)/route_fix.odb
 fill-$(1): build/$(1)/final.def
 eco-$(1): build/$(1)/eco.def
@@ -150,7 +161,7 @@ early-$(1): build/$(1)/detail_place.def
 clean-$(1):
 	rm -f $(foreach s,$(STAGES),build/$(1)/$(s).odb) build/$(1)/final.def build/$(1)/final.gds build/$(1)/synth.v build/$(1)/*.sig
 .PHONY: synth-$(1) floorplan-$(1) macros-$(1) pins-$(1) grid-$(1) scan-$(1) global-place-$(1) place-$(1) report-$(1) image-$(1) early-$(1) \
-  cts-$(1) global-route-$(1) detail-route-$(1) route-fix-$(1) fill-$(1) eco-$(1) routed-report-$(1) gds-$(1)
+  cts-$(1) global-route-$(1) detail-route-$(1) route-hold-$(1) route-fix-$(1) fill-$(1) eco-$(1) routed-report-$(1) gds-$(1)
 endef
 $(foreach level,part top,$(eval $(call stage_rules,$(level))))
 
@@ -180,6 +191,20 @@ build/top/nce_top.ss.lib: build/top/nce_top.lef
 	@test -f $@
 build/top/nce_top.%.lib: build/top/nce_top.lef
 	$(call level_env,top) CORNER=$(shell echo $* | tr a-z A-Z) $(call layout,flow/abstract.tcl,build/top/abstract.$*.log)
+# constraints with each budget's clock reference resolved on the routed layout, one file a level, mode and
+# corner, for chip integration and flat timing
+define resolve_rule
+build/sdc/nce_$(1).$(2).$(3).sdc: build/$(1)/eco.spef constraints/nce_$(1).$(2).sdc flow/resolve_sdc.tcl flow/views.tcl \
+  $(if $(filter top,$(1)),build/part/nce_part.$(3).lib)
+	@mkdir -p build/sdc
+	$(call level_env,$(1)) MODE=$(2) CORNER=$(shell echo $(3) | tr a-z A-Z) OUT=$$@ \
+	  openroad -no_splash -no_init -threads 1 -exit flow/resolve_sdc.tcl > build/sdc/nce_$(1).$(2).$(3).log 2>&1
+endef
+$(foreach level,part top,$(foreach mode,func shift,$(foreach corner,ss tt ff,$(eval $(call resolve_rule,$(level),$(mode),$(corner))))))
+RESOLVED_SDC = $(foreach level,part top,$(foreach mode,func shift,$(foreach corner,ss tt ff,build/sdc/nce_$(level).$(mode).$(corner).sdc)))
+resolved-sdc: $(RESOLVED_SDC)
+.PHONY: resolved-sdc
+
 HANDOFF_VIEWS = build/top/final.gds build/top/nce_top.lef build/top/nce_top.ss.lib build/top/nce_top.tt.lib \
   build/top/nce_top.ff.lib build/top/final.v build/top/final.ss.spef build/top/final.ff.spef build/part/final.v \
   build/part/final.ss.spef build/part/final.ff.spef build/part/nce_part.lef build/part/nce_part.ss.lib \
@@ -188,6 +213,7 @@ FLAT_REPORTS = $(foreach mode,func shift,$(foreach corner,ss ff,build/flat/$(mod
 # the flat timing reports must come from the same build: each must be newer than both levels' ECO databases,
 # or flat timing is run again
 handoff: $(HANDOFF_VIEWS)
+	$(MAKE) -j6 resolved-sdc
 	@stale=0; for report in $(FLAT_REPORTS); do \
 	  for file in $$report.rpt $$report.summary.txt; do \
 	    test -f $$file -a $$file -nt build/top/eco.odb -a $$file -nt build/part/eco.odb || stale=1; \
@@ -205,8 +231,7 @@ handoff: $(HANDOFF_VIEWS)
 	cp build/part/final.v build/handoff/nce_part.v
 	cp build/part/final.ss.spef build/handoff/nce_part.ss.spef
 	cp build/part/final.ff.spef build/handoff/nce_part.ff.spef
-	cp constraints/nce_top.func.sdc constraints/nce_top.shift.sdc constraints/nce_part.func.sdc \
-	  constraints/nce_part.shift.sdc build/handoff
+	cp $(RESOLVED_SDC) build/handoff
 	@for report in $(FLAT_REPORTS); do \
 	  name=nce_top.flat.$$(basename $$report); \
 	  cp $$report.rpt build/handoff/$$name.rpt; cp $$report.summary.txt build/handoff/$$name.summary.txt; \
@@ -282,7 +307,7 @@ SCAN_TOP_NETLIST ?= $(VERIF)/top/$(VERIF_STAGE).v
 scan-sim-part: $(VERIF)/cells.v
 	$(call write_netlist,part)
 	@mkdir -p $(VERIF)/scan-part
-	@python3 verif/scan_bench.py --netlist $(SCAN_PART_NETLIST) --top nce_part --log build/part/global_place.log \
+	@python3 verif/scan_bench.py --netlist $(SCAN_PART_NETLIST) --top nce_part --log build/part/cts.log \
 	  --clocks clk --resets rst_n --output $(VERIF)/scan-part/scan_tb.sv $(call or_fail,no testbench)
 	@printf '%s\n' $(VERIF)/cells.v $(MEMORY_MODELS) $(SCAN_PART_NETLIST) $(VERIF)/scan-part/scan_tb.sv > $(VERIF)/scan-part/files.f
 	bash verif/check.sh scan-sim-part $(VERIF)/scan-part/sim.log $(call simulate_netlist,$(VERIF)/scan-part/files.f,scan_tb,1)
@@ -291,8 +316,8 @@ scan-sim-top: $(VERIF)/cells.v
 	$(call write_netlist,part)
 	$(call write_netlist,top)
 	@mkdir -p $(VERIF)/scan-top
-	@python3 verif/scan_bench.py --netlist $(SCAN_TOP_NETLIST) --top nce_top --log build/top/global_place.log \
-	  --block $(SCAN_PART_NETLIST) --block-log build/part/global_place.log \
+	@python3 verif/scan_bench.py --netlist $(SCAN_TOP_NETLIST) --top nce_top --log build/top/cts.log \
+	  --block $(SCAN_PART_NETLIST) --block-log build/part/cts.log \
 	  --clocks clk aclk --resets rst_n aresetn --output $(VERIF)/scan-top/scan_tb.sv $(call or_fail,no testbench)
 	@printf '%s\n' $(VERIF)/cells.v $(MEMORY_MODELS) $(SCAN_PART_NETLIST) $(SCAN_TOP_NETLIST) $(VERIF)/scan-top/scan_tb.sv > $(VERIF)/scan-top/files.f
 	bash verif/check.sh scan-sim-top $(VERIF)/scan-top/sim.log $(call simulate_netlist,$(VERIF)/scan-top/files.f,scan_tb,1)
@@ -306,7 +331,9 @@ reset-sim: $(VERIF)/cells.v
 .PHONY: equiv-part equiv-top scan-sim-part scan-sim-top reset-sim
 
 # flat timing of the routed top, each partition read as its own netlist and parasitics
+FLAT_SDC = $(foreach mode,func shift,$(foreach corner,ss ff,build/sdc/nce_top.$(mode).$(corner).sdc))
 flat-timing:
+	@$(MAKE) -j4 $(FLAT_SDC) > build/sdc.log 2>&1 || { echo "FAIL  flat timing: constraints not resolved (see build/sdc.log)"; exit 1; }
 	@DESIGN=nce_top BUILD=build/top BLOCKS="$(top_BLOCKS)" MEMORIES="$(top_MEMORIES) $(part_MEMORIES)" \
 	  bash verif/flat_timing.sh '$(call layout,verif/flat_timing.tcl,$$log)'
 .PHONY: flat-timing
@@ -320,6 +347,17 @@ clock-check-part clock-check-top: clock-check-%:
 	  grep -h "^PASS\|^FAIL\|^note" $(VERIF)/$*/clock_check.$$corner.log; \
 	done; exit $$status
 .PHONY: clock-check-part clock-check-top
+
+# mean clock arrivals and worst slacks of a routed level on the layout tool's extraction and on the flow's
+extraction-compare-part extraction-compare-top: extraction-compare-%:
+	@test -f build/$*/eco.spef || { echo "FAIL  $@: no build/$*/eco.spef (make $* first)"; exit 1; }
+	@mkdir -p $(VERIF)/$*
+	@for corner in SS FF; do for extraction in tool open; do \
+	  log=$(VERIF)/$*/extraction_compare.$$extraction.$$corner.log; \
+	  $(call level_env,$*) CORNER=$$corner EXTRACTION=$$extraction $(call layout,verif/extraction_compare.tcl,$$log); \
+	  grep -h "^layout tool\|^open tool" $$log || { echo "FAIL  $@: see $$log"; exit 1; }; \
+	done; done
+.PHONY: extraction-compare-part extraction-compare-top
 
 # the whole sign-off: both levels to GDS, the sign-off command on each, one at a time, and the own checks,
 # then the hand-off views of that build; every step runs, and the target fails if any step did

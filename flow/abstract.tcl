@@ -2,6 +2,7 @@ set_thread_count 8
 set read_physical 0
 source flow/views.tcl
 read_db $::env(BUILD)/eco.odb
+read_spef $::env(BUILD)/eco.spef
 set ::clock_tree_built 1
 
 # the model is written without port drivers, which it would otherwise count into every arc, so they are
@@ -15,9 +16,6 @@ set sdc [open $::env(BUILD)/abstract.sdc w]
 puts -nonewline $sdc $text
 close $sdc
 read_sdc $::env(BUILD)/abstract.sdc
-source $platform/setRC.tcl
-set_routing_layers -signal $::env(BOTTOM_LAYER)-$::env(TOP_LAYER)
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 set view $::env(BUILD)/$::env(DESIGN)
 write_timing_model -library_name $::env(DESIGN)_[string tolower $corner] $view.[string tolower $corner].lib

@@ -9,12 +9,10 @@ proc stop {text} {
 set database $::env(BUILD)/eco.odb
 if {![file exists $database]} { stop "$database is missing" }
 read_db $database
+read_spef $::env(BUILD)/eco.spef
 set ::clock_tree_built 1
 set sdc_file constraints/$::env(DESIGN).func.sdc
 read_sdc $sdc_file
-source $platform/setRC.tcl
-set_routing_layers -signal $::env(BOTTOM_LAYER)-$::env(TOP_LAYER)
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set_propagated_clock [all_clocks]
 
 # budget lines of the constraints

@@ -236,6 +236,17 @@ if {[llength [get_clocks -quiet aclk]] > 0} {
     [mean_clock_arrival clk SS] [mean_clock_arrival aclk SS]]
 }
 
+# scan chains again, in the order of the tree's leaf nets
+# the first stitching, by location after the first placement, left neighbours on different leaf buffers and
+# clock gates, and each such link needed hold buffers for the skew between them
+source flow/scan_procs.tcl
+foreach {flops ports} [scan_groups] {
+  restitch_chains $flops $ports 10.0
+}
+puts "scan: [remove_idle_buffers] buffers without loads removed"
+detailed_placement
+estimate_parasitics -placement
+
 # port budgets against the tree
 read_sdc constraints/$::env(DESIGN).func.sdc
 report_clock_latency -digits 1
@@ -243,7 +254,9 @@ report_clock_skew -digits 1
 
 # setup and hold
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+# a margin just under zero leaves out the padding of ends that meet hold narrowly, which the repair would
+# otherwise add on placement estimates; the routed rounds settle hold on extracted wires
+repair_timing -hold -hold_margin -0.001
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

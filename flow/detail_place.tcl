@@ -11,7 +11,6 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
-# the top repairs setup to a margin, since its long reset and port nets read slower in sign-off's extraction
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer"
 detailed_placement
 check_placement -verbose

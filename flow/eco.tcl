@@ -25,9 +25,8 @@ if {[info exists ::env(ECO_APPLY)]} {
 }
 
 set ::clock_tree_built 1
-source $platform/setRC.tcl
-set_routing_layers -signal $::env(BOTTOM_LAYER)-$::env(TOP_LAYER)
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+source flow/parasitics.tcl
+extract_routed fill
 read_sdc constraints/$::env(DESIGN).func.sdc
 
 # clock balance on extracted wires
@@ -69,8 +68,7 @@ if {[llength $chain] > 0} {
 
 # threshold swap on the routed database
 # the cells of every setup path within the margin at SS move one threshold lower (RVT to LVT, LVT to SLVT).
-# The flavours share their footprint and pins, so no wire moves. The margin covers the difference between
-# the flow's extraction and sign-off's, which read one path 8 ps apart on the routed top.
+# The flavours share their footprint and pins, so no wire moves.
 set margin [expr {[info exists ::env(ECO_MARGIN)] ? $::env(ECO_MARGIN) : 0.0}]
 set original {}
 for {set round 0} {$round < 3} {incr round} {
@@ -107,10 +105,10 @@ for {set round 0} {$round < 3} {incr round} {
 
 # hold guard
 # input paths are tight at both corners, and a faster hold or input buffer broke hold at FF by 2 ps, so a
-# swapped cell on any hold path within 12 ps at FF, the route's own hold target, goes back
+# swapped cell on any hold path within the route's own hold target at FF goes back
 for {set round 0} {$round < 5} {incr round} {
   set reverted 0
-  foreach path [find_timing_paths -path_delay min -slack_max 12.0 -group_path_count 1000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay min -slack_max $::env(HOLD_MARGIN) -group_path_count 1000 -endpoint_path_count 1] {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin is_port]} continue
@@ -126,9 +124,8 @@ for {set round 0} {$round < 5} {incr round} {
 }
 
 # hold by threshold
-# the top's route repair left input paths a few ps above zero at FF, and sign-off's extraction read input
-# hold up to 7 ps below the flow's. Cells of hold paths within the hold margin at FF move one threshold
-# higher (SLVT to LVT, LVT to RVT) where the setup slack through them at SS keeps 30 ps.
+# cells of hold paths within the hold margin at FF move one threshold higher (SLVT to LVT, LVT to RVT) where
+# the setup slack through them at SS keeps 30 ps
 set hold_margin [expr {[info exists ::env(ECO_HOLD)] && $::env(ECO_HOLD) ne "" ? $::env(ECO_HOLD) : ""}]
 for {set round 0} {$hold_margin ne "" && $round < 3} {incr round} {
   set changed 0

@@ -3,14 +3,13 @@ set read_physical 0
 source flow/views.tcl
 read_db $::env(BUILD)/eco.odb
 set ::clock_tree_built 1
+# parasitics ahead of the constraints, whose port budgets resolve their clock reference on them
+read_spef $::env(BUILD)/eco.spef
 read_sdc constraints/$::env(DESIGN).func.sdc
-source $platform/setRC.tcl
-set_routing_layers -signal $::env(BOTTOM_LAYER)-$::env(TOP_LAYER)
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 # netlist and parasitics
 # taps and fillers have no signal pins and no model, so they are left out of the netlist
-write_spef $::env(BUILD)/final.[string tolower $corner].spef
+file copy -force $::env(BUILD)/eco.spef $::env(BUILD)/final.[string tolower $corner].spef
 if {$corner eq "SS"} {
   set physical {}
   foreach lib [[ord::get_db] getLibs] {

@@ -3,7 +3,7 @@ set read_physical 0
 set corners {SS FF}
 source flow/views.tcl
 source tools/layout_hooks.tcl
-read_db $::env(BUILD)/detail_route.odb
+read_db $::env(BUILD)/route_hold.odb
 set ::clock_tree_built 1
 read_sdc constraints/$::env(DESIGN).func.sdc
 source $platform/setRC.tcl
@@ -40,7 +40,7 @@ proc free_at {inst x} {
   return 1
 }
 
-set report $::env(BUILD)/detail_route.drc.rpt
+set report $::env(BUILD)/route_hold.drc.rpt
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
 for {set round 0} {$round < 3} {incr round} {
   set nets [violation_nets $report]

@@ -7,9 +7,12 @@ if {![file exists $database]} {
   exit 1
 }
 read_db $database
-source $platform/setRC.tcl
-set_routing_layers -signal $::env(BOTTOM_LAYER)-$::env(TOP_LAYER)
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$::env(BUILD)/eco.spef"}]
+if {![file exists $spef]} {
+  puts "FAIL  clock check: $spef is missing"
+  exit 1
+}
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc constraints/$::env(DESIGN).func.sdc
 set_propagated_clock [all_clocks]

@@ -29,7 +29,7 @@ if {[llength $blocks]} {
   lappend netlists $build/../part/final.v
 }
 lappend netlists $build/final.v
-set sdc constraints/$design.$mode.sdc
+set sdc build/sdc/$design.$mode.[string tolower $corner].sdc
 foreach file [list {*}$netlists $build/final.[string tolower $corner].spef $sdc] {
   if {![file exists $file]} { stop "$file is missing" }
 }

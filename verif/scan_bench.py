@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
-# the length of each chain comes from the stitching record in the placement log, and the chains together must
+# the length of each chain comes from the stitching record in the clock tree log, and the chains together must
 # hold every scan flop of the netlists
 import argparse
 import re
 import sys
 
 FLOP = re.compile(r"^\s*(SDF\w+)\s", re.M)
-STITCHED = re.compile(r"^scan: scan_in\[(\d+)\] to scan_out\[(\d+)\], (\d+) flops$", re.M)
+STITCHED = re.compile(r"^scan: scan_in\[(\d+)\] to scan_out\[(\d+)\], (\d+) flops(?:,.*)?$", re.M)
 PORT = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;", re.M)
 
 
@@ -32,10 +32,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", required=True)
-    parser.add_argument("--log", required=True, help="placement log of the level")
+    parser.add_argument("--log", required=True, help="clock tree log of the level")
     parser.add_argument("--block", help="netlist of the partition, instantiated in the level")
     parser.add_argument("--block-name", default="nce_part")
-    parser.add_argument("--block-log", help="placement log of the partition")
+    parser.add_argument("--block-log", help="clock tree log of the partition")
     parser.add_argument("--clocks", nargs="+", required=True)
     parser.add_argument("--resets", nargs="*", default=[])
     parser.add_argument("--check-bits", type=int, default=64)
