@@ -3,8 +3,13 @@ source flow/views.tcl
 read_def $::env(BUILD)/eco.def
 read_spef $::env(BUILD)/eco.spef
 set ::clock_tree_built 1
+
+# references from the func constraints
+# the shift constraints hold scan_en at 1, and OpenSTA passes no rising edge through a clock gate whose test
+# enable is held at 1, so the registers behind the gates would drop out of the mean; the clock arrivals are
+# the same in both modes, and sign-off resolved the same pins for both
+read_sdc constraints/$::env(DESIGN).func.sdc
 set source constraints/$::env(DESIGN).$::env(MODE).sdc
-read_sdc $source
 
 # each budget's clock reference as this layout resolves it, in place of the helper that resolves it
 set file [open $source]
