@@ -193,9 +193,9 @@ build/top/nce_top.%.lib: build/top/nce_top.lef
 	$(call level_env,top) CORNER=$(shell echo $* | tr a-z A-Z) $(call layout,flow/abstract.tcl,build/top/abstract.$*.log)
 # constraints with each budget's clock reference resolved on the routed layout, one file a level, mode and
 # corner, for chip integration and flat timing
+SIG_sdc/resolve = flow/resolve_sdc.tcl flow/views.tcl $(wildcard constraints/*.sdc)
 define resolve_rule
-build/sdc/nce_$(1).$(2).$(3).sdc: build/$(1)/eco.spef constraints/nce_$(1).$(2).sdc flow/resolve_sdc.tcl flow/views.tcl \
-  $(if $(filter top,$(1)),build/part/nce_part.$(3).lib)
+build/sdc/nce_$(1).$(2).$(3).sdc: build/$(1)/eco.spef build/sdc/resolve.sig $(if $(filter top,$(1)),build/part/nce_part.$(3).lib)
 	@mkdir -p build/sdc
 	$(call level_env,$(1)) MODE=$(2) CORNER=$(shell echo $(3) | tr a-z A-Z) OUT=$$@ \
 	  openroad -no_splash -no_init -threads 1 -exit flow/resolve_sdc.tcl > build/sdc/nce_$(1).$(2).$(3).log 2>&1
