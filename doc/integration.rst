@@ -17,7 +17,11 @@ from the same build. ``make signoff`` ends with this step.
 The figures in these notes (budgets, clock arrivals, drops and power) come
 from the release run of release 1.0, commit dc75b39, the build whose views
 ``make signoff`` collected (run record "Release 1.0"). That build is byte for
-byte the one of commit 2d00c8f.
+byte the one of commit 2d00c8f. The flow has changed since: the table below
+and the sections on port budgets and test describe the views that ``make
+handoff`` now writes, whose SDC files are resolved and whose SPEF files come
+from the same extraction as sign-off's, while release 1.0's hand-off holds the
+constraints as the flow reads them and the flow's former extraction.
 
 .. list-table::
    :header-rows: 1
@@ -51,12 +55,13 @@ byte the one of commit 2d00c8f.
        ``u_part3``.
    * - ``nce_top.ss.spef``, ``nce_top.ff.spef``, ``nce_part.ss.spef``,
        ``nce_part.ff.spef``
-     - extracted parasitics of each level at SS and FF. The partition's file
-       serves every instance.
-   * - ``nce_top.func.sdc``, ``nce_top.shift.sdc``
-     - constraints of the top in the functional and scan shift modes
-   * - ``nce_part.func.sdc``, ``nce_part.shift.sdc``
-     - constraints of the partition in the same two modes
+     - extracted parasitics of each level, by the same extraction as sign-off's.
+       The kit has one set of RC rules, so the SS and FF files are the same.
+       The partition's file serves every instance.
+   * - ``nce_top.MODE.CORNER.sdc``, ``nce_part.MODE.CORNER.sdc``
+     - constraints of each level in the functional and scan shift modes
+       (``func``, ``shift``) at SS, TT and FF (``ss``, ``tt``, ``ff``), with
+       every clock reference resolved on the routed layout
    * - ``nce_part.budgets.ss.csv``, ``nce_part.budgets.ff.csv``
      - budget table of every partition port group at SS and FF, timed on the
        routed partition against its func constraints
@@ -83,23 +88,28 @@ estimate.
 Port budgets in the constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every SDC begins with ``source /opt/signoff/sdc.tcl`` and takes the clock
-reference of its port budgets from ``at_mean_arrival``, the sign-off tool's
-clock-arrival helper. The helper returns ``-clock CLOCK -reference_pin PIN``,
-where PIN is the register clock pin nearest the mean clock arrival over the
-level's own registers, each taken midway between its early and late arrival,
-with macros and clock gates left out. Every ``set_input_delay`` and
-``set_output_delay`` therefore counts from the clock edge as it arrives at the
-level's registers. The helper returns ``-clock CLOCK`` alone, which counts
-from the ideal edge, unless the session has set ``::clock_tree_built`` to 1
-before reading the constraints. Sign-off reads them after the parasitics.
+The hand-off's SDC files are resolved: one file for each level, mode and
+corner (``nce_top.func.ss.sdc`` and so on), which sources nothing and reads in
+any SDC timer. Each port budget counts from the clock edge as it arrives at the
+level's registers, given as ``-clock CLOCK -reference_pin PIN``. PIN is the
+register clock pin nearest the mean clock arrival over the level's own
+registers at that corner, each taken midway between its early and late
+arrival, with macros and clock gates left out.
 
-Without the helper, the ``source`` line is removed and each
-``[at_mean_arrival CLOCK]`` is replaced at every corner either by
-``-clock CLOCK -reference_pin PIN`` or by ``-clock CLOCK`` with the reference
-arrival added to every ``-max`` and ``-min`` figure of that clock. The table
-below gives the pins and arrivals that sign-off resolved on its own
-extraction of the routed layout.
+The project's constraints (``constraints/``) take the same reference from
+``at_mean_arrival``, the sign-off tool's clock-arrival helper, which they
+source, and which resolves the pin once the session has set
+``::clock_tree_built`` to 1 and read the parasitics. ``make handoff`` writes
+the resolved files from them (``flow/resolve_sdc.tcl``). OpenROAD reads the
+routed DEF and the SPEF of the level, resolves each reference with that helper
+at one corner a session, as sign-off does, and writes the constraints with the
+pin in place of the helper's call. Each file names its source and corner in its
+first lines. The SPEF is the flow's extraction, which runs OpenROAD's
+extractor on the routed DEF with the platform's via resistances exactly as
+sign-off does, and gave the same file as sign-off's. On the routed top of
+release 1.0 the pins resolved this way were those of sign-off's effective
+constraints at SS and FF. The table gives the pins and arrivals of sign-off's
+run on release 1.0.
 
 .. list-table:: Resolved clock references at sign-off
    :header-rows: 1
@@ -155,18 +165,6 @@ extraction of the routed layout.
      - aclk
      - 258.3 ps
      - ``u_regfile.pending_cfg2[18]$_DFFE_PP_/CLK``
-
-The SPEF files of the hand-off, the partition's budget tables and the flat
-timing reports come from the flow's own extraction, which is not sign-off's.
-On the partition the two agree within 1 ps on the mean arrival, and the budget
-tables name a reference pin of their own (308.1 ps at SS and 190.5 ps at FF).
-On the top, the flow's extraction reads the clock tree lighter, and the mean
-arrival over the top's registers in the flat timing reports is 412.6 ps for
-clk and 413.2 ps for aclk at SS, and 267.5 ps and 247.6 ps at FF, between 11
-and 21 ps earlier than the table above. Timing the block with the hand-off's
-SPEF therefore counts the top's budgets from an earlier edge than sign-off
-did. The cause of the difference between the two extractions has not been
-found.
 
 .. list-table:: Budget table columns
    :header-rows: 1
@@ -476,10 +474,12 @@ Test
 ----
 
 Every register outside the synchronizers is an ASAP7 scan flop, 67,166 in
-all, on 20 chains that are stitched by location after placement. Each chain
-keeps to one clock. The lengths below were counted by following every chain
-through the routed netlists, and agree with the stitching record of the
-placement.
+all, on 20 chains. Each chain keeps to one clock. The chains are stitched by
+location after the first placement and stitched again after the clock tree,
+in the order of the tree's leaf nets, so that neighbours in a chain share a
+leaf buffer or clock gate wherever the placement allows (about 95% of the
+links). The lengths below were counted by following every chain through the
+routed netlists, and agree with the stitching record of the clock tree stage.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -623,20 +623,23 @@ period, 445 ps, to the outside of the partition on inputs and on outputs.
      - 254 ps
      - 224 ps
 
-The budget tables show what the routed partition leaves of these budgets, as
-the flow's own timing reads it. At SS the smallest input setup slack is
-22.5 ps (``grid_data``) and the smallest output setup slack is 48.3 ps
-(``bun_data``). At FF the smallest hold slack is 10.5 ps (``cfg_bundle``,
+The budget tables show what the routed partition leaves of these budgets, on
+the extraction of the hand-off's SPEF. Release 1.0's tables came from the
+flow's former extraction. At SS the smallest input setup slack there was
+22.5 ps (``grid_data``) and the smallest output setup slack was 48.3 ps
+(``bun_data``). At FF the smallest hold slack was 10.5 ps (``cfg_bundle``,
 ``cfg_seq_offset``, ``est_data`` and ``grid_data``). The partition's sign-off
 reads the same paths on its own extraction and gives 19.4 ps of input setup
 (``grid_data[108]``), 67.9 ps of output setup (``bun_data[68]``) and 10.3 ps of
 hold (``grid_index[16]``), and these figures are the binding ones.
 
-Flat timing counts the top's port budgets from the mean arrival over every
-register, the partitions' included, which at SS is later than the top's own
-mean (428.1 ps against 412.6 ps for clk). Its smallest margins are 6.8 ps of
-setup from ``est_data[746]`` into the estimate pin FIFO (func, SS) and 12.1 ps
-of hold inside a partition's estimate FIFO (FF).
+Flat timing reads the top's resolved constraints, so that its port budgets
+count from the top's own reference pins, as the hand-off's files give them.
+On release 1.0 it still resolved the reference over every register, the
+partitions' included, and on the flow's former extraction; its smallest
+margins there were 6.8 ps of setup from ``est_data[746]`` into the estimate
+pin FIFO (func, SS) and 12.1 ps of hold inside a partition's estimate FIFO
+(FF).
 
 Requirements on the chip
 ------------------------

@@ -268,6 +268,26 @@ Area is the standard-cell area without taps, fill and macros.
      - 0
      - 11,966
      - release_1.0
+   * - ``830e285``
+     - partition
+     - routed, sign-off's extraction in the flow, single sign-off checks
+     - +18.1
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0
+     - 10,501
+     - extraction_hold_area
+   * - ``830e285``
+     - top
+     - routed, sign-off's extraction in the flow, single sign-off checks
+     - +5.0
+     - 0
+     - +2.3 (FF)
+     - 0
+     - 0
+     - 10,849
+     - extraction_hold_area
 
 The rows of ``7bd3aaa``, ``df4a701`` and ``c690772`` come from clean checkouts run as CI runs them
 (``bash .ci/run``); the partition's routed figures of ``df4a701`` and ``c690772`` are the flow's own report on
@@ -277,4 +297,7 @@ run again on it. The row of ``0714917`` is sign-off's run of every check but DRC
 it. The row of ``28ececd`` is a whole sign-off run; its cell area is the flow's
 report, from the same build. The rows of ``97b062c``, ``2d00c8f`` and ``dc75b39`` each come from one ``make signoff``
 from an empty build, and their cell areas are sign-off's. The builds of ``1ceda15`` and of the changes
-that led to ``2d00c8f`` were judged with single sign-off checks only (port_buffers_vias).
+that led to ``2d00c8f`` were judged with single sign-off checks only (port_buffers_vias). The rows of
+``830e285`` come from one build in which every layout stage of both levels and the top's synthesis ran (the
+partition's synthesis, whose inputs are unchanged, came from release 1.0's build), judged with sign-off's single checks
+(``--only``); their cell areas are the routed netlists' sums, which equalled sign-off's figure on release 1.0.

@@ -55,8 +55,28 @@ estimate, because the SRAM views are typical only.
 
 Release 1.0 is the design of commit dc75b39. One `make signoff` from a clean checkout of that commit gave
 SIGNOFF PASS at both levels under the release bars, with nothing open, and every own script passed on
-the same build, in 178 minutes on 15 cores (runs/release_1.0.rst). The commits after dc75b39 change
-only the README, the integration notes and runs/. The repository keeps no tags.
+the same build, in 178 minutes on 15 cores (runs/release_1.0.rst). The repository keeps no tags, and
+release 1.0 stays buildable from its commit.
+
+Since release 1.0 the flow has changed, with the RTL and the bench unchanged (commit 830e285,
+runs/extraction_hold_area.rst). Every extraction of routed wires now runs OpenROAD's extractor as sign-off
+runs it, which gave sign-off's SPEF exactly, where the layout tool's own extraction read the top's mean
+clock arrival 11 to 21 ps early. The scan chains are stitched again after the clock tree in the order of
+its leaf nets, the hold repairs aim just under zero, the guard bands that covered the extraction gap are
+gone, and a route_hold stage settles hold on sign-off's extraction at FF. The hand-off's constraints are
+resolved, one file a level, mode and corner, with no sourced helper. Release 1.1 is not made yet: the
+figures below come from one build of commit 830e285 judged with the own scripts and with sign-off's
+single checks, not with a whole sign-off run.
+
+| Figure | Release 1.0 (dc75b39) | Build of 830e285 |
+|---|---|---|
+| Partition setup (SS), hold (FF), sign-off | +19.4 ps, +10.3 ps | +18.1 ps, +4.5 ps |
+| Top setup (SS), hold (FF), sign-off | +23.1 ps, +4.5 ps | +5.0 ps, +2.3 ps |
+| Flat setup (func SS), hold (FF) | +6.8 ps, +12.1 ps on the layout tool's extraction | +4.8 ps, +2.4 ps on sign-off's |
+| Top mean clk and aclk at SS, flow against sign-off | 412.6 / 433.9 ps and 413.2 / 425.0 ps | 522.7 ps and 520.9 ps on sign-off's SPEF, with sign-off's reference pins |
+| Hold buffers, partition and top | 4,460 and 24,219 | 1,339 and 4,641 |
+| Cell area, partition and top (targets 10,600 and 11,200 um2) | 10,755 and 11,966 um2 | 10,501 and 10,849 um2 |
+| Power at TT, partition and top | 65.3 and 301.3 mW (the top's own cells 19.4 mW) | 64.9 mW; the top's own cells 19.5 mW, 299.6 mW with four partitions and the SRAMs (summed here, since the top's power check counts a partition's power only after its whole run) |
 
 Closed in release 1.0: the RTL of both levels at full size, frozen at commit 10ae977; the reference model
 and the self-checking testbench; both levels built from an empty build to GDS with scan, clock trees,
@@ -68,23 +88,31 @@ tables and the flat timing reports.
 
 Open:
 
+- Release 1.1 is not made. The build of commit 830e285 has had no whole sign-off run, no DRC draw, no
+  hand-off and no recording of runs/signoff.csv; its figures above come from single checks.
+- On the build of 830e285 the top's clock tree is deeper than release 1.0's: the mean clk arrival at the
+  top's registers is 522.7 ps at SS against 433.9 ps, because the tree builder put BUFx8 cells on the
+  upper trunk stages (65 to 73 ps a stage). The top's netlist changed with the partition's new timing
+  view; putting the top's former 15 ps setup margin back in a trial left the tree as it was, and the cause
+  was not found. Setup at the top is +4.9 ps.
+- Two measured margins stay in the flow: 2 ps more hold uncertainty on the registers behind input ports
+  in the route_hold stage (the layout tool's timer against OpenSTA on one input path), and 2 ps of setup
+  and hold in the top's ECO (its two-corner session against the one-corner reports). The floorplan
+  check's scan items read the placed database, whose chains are the first stitching; the scan shift
+  simulation follows the final order.
 - DRC is judged on sampled windows only (76 of the partition's 380 and 362 of the top's 1,806). A second
   draw (`--seed 2`) at each level on the same build was clean too (runs/whole_run_2d00c8f.rst); the
   windows that neither draw took are unchecked. LVS traces metal and vias to the cell pins, since the kit
   has no LVS deck.
-- The hand-off's SPEF files, the partition's budget tables and flat timing come from the flow's own
-  extraction. Sign-off's extraction reads the top's clock tree heavier, so that its mean clock arrival at
-  the top's registers is 11 to 21 ps later (433.9 against 412.6 ps for clk at SS); the cause was not
-  found (runs/port_buffers_vias.rst). The top's flow therefore repairs setup to a 15 ps margin and gives
-  the 225 registers behind partition outputs 20 ps more hold margin.
-- Flat timing margins are thin. On the flow's extraction the worst setup is +6.8 ps, on `est_data[746]`
-  into the estimate pin FIFO (func SS), against +23.1 ps in the top's own sign-off. On sign-off's
-  extraction, run once on the release build, setup is +15.0 ps and hold at FF +0.5 ps (`est_valid` into
-  the estimate pin FIFO). Flat timing counts the top's port budgets from the mean clock arrival over
-  every register, and the partitions' registers move that mean away from the top's own (u_part1's sit
-  about 45 ps late at SS, u_part3's 12 to 31 ps early at FF). The release record gives the paths.
-- aclk reaches the top's registers before clk at FF (19.9 ps on the flow's extraction, 28.3 ps on
-  sign-off's); the own clock check holds the two means within 15 ps at SS only. Timing at every corner
+- Release 1.0's hand-off SPEF files, budget tables and flat timing come from the layout tool's own
+  extraction, which read the top's mean clock arrival 11 to 21 ps earlier than sign-off's; its SDC files
+  source the sign-off helper. The flow after release 1.0 extracts as sign-off does and resolves the
+  constraints (runs/extraction_hold_area.rst).
+- Flat timing margins are thin: on release 1.0, +15.0 ps of setup and +0.5 ps of hold at FF on sign-off's
+  extraction (runs/release_1.0.rst); on the build of 830e285, which times the top's own reference pins,
+  +4.8 ps and +2.4 ps.
+- aclk reaches the top's registers before clk at FF (28.3 ps on sign-off's extraction in release 1.0,
+  26.0 ps on the build of 830e285); the own clock check holds the two means within 15 ps at SS only. Timing at every corner
   includes the offset, and the integration notes give the chip's allowed offset at the pins.
 - Surviving mutants: three at the top and four at the partition. Each was compared with the design at
   every port over 85 runs; those that differ at all do so only in a latency that the specification
@@ -121,10 +149,14 @@ one corner a session), `make power-sources` (the drop analysis' feed points from
 `make check-part`, `make check-top`, `make early-part`, `make early-top`, `make equiv-part`,
 `make equiv-top`, `make scan-sim-part`, `make scan-sim-top` (with `VERIF_STAGE=eco` for the routed
 netlists), `make reset-sim`, `make clock-check-part`, `make clock-check-top`, `make flat-timing`,
-`make picture`. `make handoff` collects the hand-off views in build/handoff with their checksums: the
-assembled GDS, the LEF and Liberty (SS, TT, FF) of both levels, the routed netlists and SPEF of both
-levels, the SDC of both levels by mode, the partition's budget table at SS and FF, and the flat timing
-reports of both modes at SS and FF. The integration notes describe them.
+`make resolved-sdc` (the constraints with every clock reference resolved on the routed layout),
+`make extraction-compare-part`, `make extraction-compare-top` (mean clock arrivals and worst slacks on the
+layout tool's extraction and on the flow's), `make picture`. `python3 verif/buffer_count.py
+build/top/final.v --module nce_top` counts the hold buffers by the load that they end on. `make handoff`
+collects the hand-off views in build/handoff with their checksums: the assembled GDS, the LEF and Liberty
+(SS, TT, FF) of both levels, the routed netlists and SPEF of both levels, the resolved SDC of both levels
+by mode and corner, the partition's budget table at SS and FF, and the flat timing reports of both modes
+at SS and FF. The integration notes describe them.
 
 The project needs the installed sign-off command `signoff` (its checks are configured in signoff/),
 OpenROAD, Verilator, KLayout and Python 3 with pytest. Synthesis, the layout tool, the simulator and the
