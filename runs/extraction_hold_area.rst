@@ -320,8 +320,11 @@ The worst shift setup path (+7,011.8 ps) ends on ``scan_out[16]`` at the 100 MHz
 What was not run
 ----------------
 
-Release 1.1 is not made: no whole sign-off run, no DRC draw and no hand-off were made on this build, and
-runs/signoff.csv still holds release 1.0's figures. The floorplan check's scan items (chain count,
+Release 1.1 is not made: no whole sign-off run and no DRC draw were made on this build, and
+runs/signoff.csv still holds release 1.0's figures. ``make handoff`` ran on the build as a trial and wrote
+38 files, the twelve resolved constraint files among them, with both budget tables passing (reference
+arrival 310.2 ps at SS and 192.7 ps at FF). CI (``bash .ci/run`` with an empty HOME in a clean clone of
+``931a774``) passed all 25 steps in 37 minutes, beside two sign-off runs. The floorplan check's scan items (chain count,
 breaks, clock domains) still read the placed database, which holds the first stitching; the scan shift
 simulation and the equivalence proofs read the routed netlists with the new order.
 

@@ -88,8 +88,9 @@ tables and the flat timing reports.
 
 Open:
 
-- Release 1.1 is not made. The build of commit 830e285 has had no whole sign-off run, no DRC draw, no
-  hand-off and no recording of runs/signoff.csv; its figures above come from single checks.
+- Release 1.1 is not made. The build of commit 830e285 has had no whole sign-off run, no DRC draw and no
+  recording of runs/signoff.csv; its figures above come from single checks. `make handoff` ran on it and
+  wrote the 38 files with the resolved constraints, as a trial, not as a release.
 - On the build of 830e285 the top's clock tree is deeper than release 1.0's: the mean clk arrival at the
   top's registers is 522.7 ps at SS against 433.9 ps, because the tree builder put BUFx8 cells on the
   upper trunk stages (65 to 73 ps a stage). The top's netlist changed with the partition's new timing
@@ -138,7 +139,10 @@ floorplan and scan checks; the reset and scan shift simulations and the equivale
 level's last netlist; the clock checks and flat timing. A miss that signoff/pending lists passes as open.
 The clean run of commit 7dcb04a passed all 25 steps, none of them open, in 25 minutes on 15 cores. CI
 passed on commit dc75b39, the commit of release 1.0, and `bash .ci/run` with an empty HOME in a clean
-clone of commit 4d877d9, which records the release, passed all 25 steps in 24 minutes.
+clone of commit 4d877d9, which records the release, passed all 25 steps in 24 minutes. The same run in a
+clean clone of commit 931a774, with the flow's new extraction and the resolved constraints, passed all 25
+steps in 37 minutes, beside two sign-off runs on the same machine; flat timing now takes about three
+minutes, most of it resolving its constraints.
 
 `make signoff` builds both levels to GDS, runs the sign-off command on each, one after the other, with
 the release bars (`SIGNOFF_ARGS`, default `--release`; a run with `SIGNOFF_ARGS=--record` writes
