@@ -198,7 +198,9 @@ Results on the build of ``830e285``
 Every layout stage of both levels and the top's synthesis ran on this build; the partition's synthesis,
 whose inputs did not change, came from release 1.0's build. The build was then checked with the own
 scripts and with sign-off's single checks (``--only slack,electrical,parasitics,placement,routing,power,clocks``,
-each level with its own ``--out``).
+each level with its own ``--out``). At the top every check of that run passed but clocks, which had not
+ended after two hours (it ended with the exception audit, 125 minutes in, in release 1.0's run) and was
+stopped, so the top's clocks check is not judged on this build; the own clock check passed.
 
 .. list-table:: Release 1.0 against the build of ``830e285``
    :header-rows: 1

@@ -89,7 +89,8 @@ tables and the flat timing reports.
 Open:
 
 - Release 1.1 is not made. The build of commit 830e285 has had no whole sign-off run, no DRC draw and no
-  recording of runs/signoff.csv; its figures above come from single checks. `make handoff` ran on it and
+  recording of runs/signoff.csv; its figures above come from single checks. At the top sign-off's
+  clocks check had not ended after two hours and was stopped, so it is not judged on this build. `make handoff` ran on it and
   wrote the 38 files with the resolved constraints, as a trial, not as a release.
 - On the build of 830e285 the top's clock tree is deeper than release 1.0's: the mean clk arrival at the
   top's registers is 522.7 ps at SS against 433.9 ps, because the tree builder put BUFx8 cells on the
