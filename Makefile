@@ -262,6 +262,11 @@ check-part check-top: check-%: build/%/detail_place.odb
 	$(call level_env,$*) $(call layout,flow/check_floorplan.tcl,build/$*/check_floorplan.log); status=$$?; grep "^PASS\|^FAIL\|check of" build/$*/check_floorplan.log; exit $$status
 .PHONY: check-part check-top
 
+# super-low threshold share of each level's final layout, after the tree, the routed repairs and the ECO
+slvt-share-part slvt-share-top: slvt-share-%:
+	@python3 verif/slvt_share.py --name slvt-share-$* --def build/$*/eco.def
+.PHONY: slvt-share-part slvt-share-top
+
 # verification of the last netlist of each level
 # the checks read the database of each level as it stands, and make part or make top brings it up to date
 VERIF_STAGE ?= detail_place
@@ -375,7 +380,7 @@ signoff:
 	for step in scan-sim-part scan-sim-top equiv-part equiv-top; do \
 	  $(MAKE) $$step VERIF_STAGE=eco && stamp $$step done || { failed=1; stamp $$step FAILED; }; \
 	done; \
-	for step in flat-timing clock-check-part clock-check-top handoff; do \
+	for step in slvt-share-part slvt-share-top flat-timing clock-check-part clock-check-top handoff; do \
 	  $(MAKE) $$step && stamp $$step done || { failed=1; stamp $$step FAILED; }; \
 	done; \
 	exit $$failed

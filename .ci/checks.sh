@@ -69,6 +69,7 @@ step part-views make abstract-part
 top_flow=$!
 step part-route-drc bash .ci/router_drc.sh part
 step part-slack bash .ci/routed_slack.sh part
+step part-slvt make slvt-share-part
 
 # the partition's checks run beside the top's flow: early sign-off, floorplan and scan targets, and its
 # filled netlist against the RTL and through every chain
@@ -86,6 +87,7 @@ step top-flow test "$(cat build/ci/top-flow.status)" = 0
 tail -5 build/ci/top-flow.log
 step top-route-drc bash .ci/router_drc.sh top
 step top-slack bash .ci/routed_slack.sh top
+step top-slvt make slvt-share-top
 signoff_step top-early signoff/nce_top.toml --early build/top/detail_place.def --out build/ci/signoff/top-early
 step top-floorplan make check-top
 step top-scan-sim make scan-sim-top VERIF_STAGE=eco

@@ -33,15 +33,9 @@ set core [$block getCoreArea]
 
 # utilization: cells, taps and macros over the core
 set cell_area 0.0
-set cells 0
-set slvt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-  if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
-    incr cells
-    if {[string match *_SL [$master getName]]} { incr slvt }
-  }
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $cell_area / $core_area}]
@@ -50,10 +44,6 @@ if {$design eq "nce_part"} {
 } else {
   result utilization [expr {$utilization <= 95.0}] [format "%.1f%% with the partitions as macros" $utilization]
 }
-
-# super-low threshold share
-set share [expr {100.0 * $slvt / $cells}]
-result slvt_share [expr {$share <= 28.0}] [format "%.1f%% of %d cells (at most 28%%)" $share $cells]
 
 # pins: sides and layers
 set top_layer [expr {$design eq "nce_part" ? 5 : 7}]
