@@ -286,8 +286,10 @@ A break of the ordering rule is reported and recovered as described under
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-An estimate pass of 414 beats is accepted within 416 cycles, from its first
-to its last accepted beat, when ``est_valid`` stays high and the pass's
+An estimate pass of B beats is accepted within B + 2 cycles, from its first
+to its last accepted beat, when ``est_valid`` stays high, no port-B beat waits
+in a partition for a drain, a data-free stream or the sequence generator, and
+the pass's
 ordering conditions hold at its first beat. The testbench reports the figure
 as ``FIGURE pass_cycles N``. To keep a port-B pass unbroken, ``est_ready``
 stays low after the last beat of a port-A pass has been taken until the
@@ -295,6 +297,19 @@ pilot buffer holds that symbol and every partition has written its last grid
 beat. The port-B pass then flows at one beat per cycle. A beat taken at the south pins reaches the input
 register of the farthest partition four cycles later, counting the pin
 register.
+
+A port-B beat waits in a partition in three cases, and the wait lengthens its
+pass and any pass behind it:
+
+* A drain holds it until the drain ends, at most ``4 * bundles + 21`` cycles,
+  where bundles is the drained context's largest ``bundles_p`` (277 cycles at
+  64).
+* Beat 0 of a port-B pass that meets a data-free stream in the lanes waits for
+  the stream to be flushed and then for six quiet cycles, at most 7 cycles.
+* The sequence generator is ready at most ``32 + (1600 + 2m) / 64`` cycles
+  after the partition pops grid beat 0 of the symbol, where m is the
+  partition's first sequence index (279 cycles at most), and port-B beats wait
+  for it.
 
 Register file
 -------------

@@ -254,7 +254,7 @@ Sequence generator
 
 The generator starts a symbol when grid pilot beat 0 is popped. It computes
 ``c_init`` from the beat's slot ``n_s`` and symbol ``l`` and fast-forwards
-the Gold sequence to the partition's first sequence index, at 32 steps per
+the Gold sequence to the partition's first sequence index, at 64 steps per
 cycle. Port-B beats wait until it is ready. ::
 
     x1(0) = 1, x1(1..30) = 0
@@ -300,11 +300,11 @@ likewise. The accumulate flag of a residual context is set for a valid pilot
 element (NR) or a valid port-A or port-B element (LTE). The flag of a
 data-free context is set for a valid element whose mask bit is 1.
 
-The longest fast-forward that the registers allow is
-``1600 + 2*(4095 + 6*511) = 15,922`` steps, or 498 cycles. For a carrier of
-up to 273 resource blocks it is at most 12,238 steps (383 cycles) in
-partition 3, less than the 414-beat grid pass that precedes every port-B
-pass. The wait therefore occurs only with ranges beyond 273 resource blocks.
+The longest fast-forward that the registers allow,
+``1600 + 2*(4095 + 6*511) = 15,922`` steps, takes 277 cycles from the pop of
+grid beat 0, and no index takes more than 279. Port-B beats wait whenever the
+fast-forward outlasts the symbol's grid pass, which only a pass of fewer than
+280 beats allows.
 
 Regeneration
 ~~~~~~~~~~~~

@@ -30,7 +30,7 @@ estimate, because the SRAM views are typical only.
 
 | Target | Specification | Result |
 |---|---|---|
-| Estimate pass, 414 beats at 273 RB | at most 416 cycles | 414 cycles |
+| Estimate pass, 414 beats at 273 RB, gapless, ordering conditions met at its first beat, no port-B beat waiting for a drain, a data-free stream or the sequence generator | at most 416 cycles | 414 cycles |
 | Testbench, every run at each level | all pass | all pass at both levels |
 | Line and branch coverage | at least 90% | top 99.9% and 99.3%; partition 100% and 100% |
 | Mutants caught, all and control | 26 of 30 and 14 of 20 | top 96.7% and 90.0%; partition 96.7% and 85.0% |
