@@ -521,7 +521,7 @@ The outcome is not defined when software breaks these rules:
 
 * Partition ranges start and end on bundle boundaries, except the carrier's
   upper end, and ``start_rb`` does not decrease from partition 1 to 3.
-* ``n_rb_p <= 127`` in every partition.
+* ``n_rb_p <= 85`` in every partition (``B <= 510``).
 * ``store_base + bundles_p <= 64`` in every partition, and the store regions
   of the active contexts do not overlap.
 * ``reorder_base + NB <= 256``.
