@@ -258,11 +258,12 @@ Covariance
 ~~~~~~~~~~
 
 Field 0 to 3 of ``cov_data`` are the diagonal terms of antennas 0 to 3.
-Fields 4 to 15 are the real and then the imaginary part of ``r_i conj(r_j)``
-for the pairs (0,1), (0,2), (0,3), (1,2), (1,3) and (2,3). The bundle number
-counts in frequency order within the carrier. A drained context sends its
-bundles 0 to NB-1 in order and without gaps, with ``cov_index[0]`` set on
-bundle NB-1. An unusable bundle is sent with every field 0 and usable 0.
+Fields 4 to 15 hold the antenna pairs (i, j) = (0,1), (0,2), (0,3), (1,2),
+(1,3) and (2,3) in this order. For the k-th pair (k = 0 to 5), field 4 + 2k is
+the real part and field 5 + 2k the imaginary part of ``r_i conj(r_j)``. The
+bundle number counts in frequency order within the carrier. A drained context
+sends its bundles 0 to NB-1 in order and without gaps, with ``cov_index[0]``
+set on bundle NB-1. An unusable bundle is sent with every field 0 and usable 0.
 Contexts are sent one after another and are not interleaved.
 
 Rules of use for the buses

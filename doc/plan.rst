@@ -328,10 +328,10 @@ Each lane forms the 16 terms of one residual element per cycle, for
 antennas i = 0..3::
 
     field i (0..3)      d_i = (re_i^2 + im_i^2) >>> 4
-    fields 4..15        for pairs (0,1),(0,2),(0,3),(1,2),(1,3),(2,3),
-                        real then imaginary part of r_i * conj(r_j):
-                        re = (re_i*re_j + im_i*im_j) >>> 4
-                        im = (im_i*re_j - re_i*im_j) >>> 4
+    field 4 + 2k        re = (re_i*re_j + im_i*im_j) >>> 4
+    field 5 + 2k        im = (im_i*re_j - re_i*im_j) >>> 4
+                        real and imaginary part of r_i * conj(r_j) for the
+                        k-th pair (i,j) of (0,1),(0,2),(0,3),(1,2),(1,3),(2,3)
 
 The shift is arithmetic (floor division by 16). The complex products use the
 three-multiplier form, which gives the same integers. A lane has 8 squaring
