@@ -263,8 +263,10 @@ Fields 4 to 15 hold the antenna pairs (i, j) = (0,1), (0,2), (0,3), (1,2),
 the real part and field 5 + 2k the imaginary part of ``r_i conj(r_j)``. The
 bundle number counts in frequency order within the carrier. A drained context
 sends its bundles 0 to NB-1 in order and without gaps, with ``cov_index[0]``
-set on bundle NB-1. An unusable bundle is sent with every field 0 and usable 0.
-Contexts are sent one after another and are not interleaved.
+set on bundle NB-1. While ``cov_ready`` is 1, the bundles of one output follow
+in consecutive cycles. When an output starts is free. An unusable bundle is
+sent with every field 0 and usable 0. Contexts are sent one after another and
+are not interleaved.
 
 Rules of use for the buses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
