@@ -258,12 +258,15 @@ Covariance
 ~~~~~~~~~~
 
 Field 0 to 3 of ``cov_data`` are the diagonal terms of antennas 0 to 3.
-Fields 4 to 15 are the real and then the imaginary part of ``r_i conj(r_j)``
-for the pairs (0,1), (0,2), (0,3), (1,2), (1,3) and (2,3). The bundle number
-counts in frequency order within the carrier. A drained context sends its
-bundles 0 to NB-1 in order and without gaps, with ``cov_index[0]`` set on
-bundle NB-1. An unusable bundle is sent with every field 0 and usable 0.
-Contexts are sent one after another and are not interleaved.
+Fields 4 to 15 hold the antenna pairs (i, j) = (0,1), (0,2), (0,3), (1,2),
+(1,3) and (2,3) in this order. For the k-th pair (k = 0 to 5), field 4 + 2k is
+the real part and field 5 + 2k the imaginary part of ``r_i conj(r_j)``. The
+bundle number counts in frequency order within the carrier. A drained context
+sends its bundles 0 to NB-1 in order and without gaps, with ``cov_index[0]``
+set on bundle NB-1. While ``cov_ready`` is 1, the bundles of one output follow
+in consecutive cycles. When an output starts is free. An unusable bundle is
+sent with every field 0 and usable 0. Contexts are sent one after another and
+are not interleaved.
 
 Rules of use for the buses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -286,8 +289,10 @@ A break of the ordering rule is reported and recovered as described under
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-An estimate pass of 414 beats is accepted within 416 cycles, from its first
-to its last accepted beat, when ``est_valid`` stays high and the pass's
+An estimate pass of B beats is accepted within B + 2 cycles, from its first
+to its last accepted beat, when ``est_valid`` stays high, no port-B beat waits
+in a partition for a drain, a data-free stream or the sequence generator, and
+the pass's
 ordering conditions hold at its first beat. The testbench reports the figure
 as ``FIGURE pass_cycles N``. To keep a port-B pass unbroken, ``est_ready``
 stays low after the last beat of a port-A pass has been taken until the
@@ -295,6 +300,19 @@ pilot buffer holds that symbol and every partition has written its last grid
 beat. The port-B pass then flows at one beat per cycle. A beat taken at the south pins reaches the input
 register of the farthest partition four cycles later, counting the pin
 register.
+
+A port-B beat waits in a partition in three cases, and the wait lengthens its
+pass and any pass behind it:
+
+* A drain holds it until the drain ends, at most ``4 * bundles + 21`` cycles,
+  where bundles is the drained context's largest ``bundles_p`` (277 cycles at
+  64).
+* Beat 0 of a port-B pass that meets a data-free stream in the lanes waits for
+  the stream to be flushed and then for six quiet cycles, at most 7 cycles.
+* The sequence generator is ready at most ``32 + (1600 + 2m) / 64`` cycles
+  after the partition pops grid beat 0 of the symbol, where m is the
+  partition's first sequence index (279 cycles at most), and port-B beats wait
+  for it.
 
 Register file
 -------------
@@ -506,7 +524,7 @@ The outcome is not defined when software breaks these rules:
 
 * Partition ranges start and end on bundle boundaries, except the carrier's
   upper end, and ``start_rb`` does not decrease from partition 1 to 3.
-* ``n_rb_p <= 127`` in every partition.
+* ``n_rb_p <= 85`` in every partition (``B <= 510``).
 * ``store_base + bundles_p <= 64`` in every partition, and the store regions
   of the active contexts do not overlap.
 * ``reorder_base + NB <= 256``.

@@ -254,7 +254,7 @@ Sequence generator
 
 The generator starts a symbol when grid pilot beat 0 is popped. It computes
 ``c_init`` from the beat's slot ``n_s`` and symbol ``l`` and fast-forwards
-the Gold sequence to the partition's first sequence index, at 32 steps per
+the Gold sequence to the partition's first sequence index, at 64 steps per
 cycle. Port-B beats wait until it is ready. ::
 
     x1(0) = 1, x1(1..30) = 0
@@ -300,11 +300,11 @@ likewise. The accumulate flag of a residual context is set for a valid pilot
 element (NR) or a valid port-A or port-B element (LTE). The flag of a
 data-free context is set for a valid element whose mask bit is 1.
 
-The longest fast-forward that the registers allow is
-``1600 + 2*(4095 + 6*511) = 15,922`` steps, or 498 cycles. For a carrier of
-up to 273 resource blocks it is at most 12,238 steps (383 cycles) in
-partition 3, less than the 414-beat grid pass that precedes every port-B
-pass. The wait therefore occurs only with ranges beyond 273 resource blocks.
+The longest fast-forward that the registers allow,
+``1600 + 2*(4095 + 6*511) = 15,922`` steps, takes 277 cycles from the pop of
+grid beat 0, and no index takes more than 279. Port-B beats wait whenever the
+fast-forward outlasts the symbol's grid pass, which only a pass of fewer than
+280 beats allows.
 
 Regeneration
 ~~~~~~~~~~~~
@@ -328,10 +328,10 @@ Each lane forms the 16 terms of one residual element per cycle, for
 antennas i = 0..3::
 
     field i (0..3)      d_i = (re_i^2 + im_i^2) >>> 4
-    fields 4..15        for pairs (0,1),(0,2),(0,3),(1,2),(1,3),(2,3),
-                        real then imaginary part of r_i * conj(r_j):
-                        re = (re_i*re_j + im_i*im_j) >>> 4
-                        im = (im_i*re_j - re_i*im_j) >>> 4
+    field 4 + 2k        re = (re_i*re_j + im_i*im_j) >>> 4
+    field 5 + 2k        im = (im_i*re_j - re_i*im_j) >>> 4
+                        real and imaginary part of r_i * conj(r_j) for the
+                        k-th pair (i,j) of (0,1),(0,2),(0,3),(1,2),(1,3),(2,3)
 
 The shift is arithmetic (floor division by 16). The complex products use the
 three-multiplier form, which gives the same integers. A lane has 8 squaring
