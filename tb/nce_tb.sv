@@ -24,6 +24,7 @@ module nce_tb;
 
   // run options
   string test;
+  string case_folder;
   string case_base;
   int unsigned seed;
   real period_ns;
@@ -31,6 +32,8 @@ module nce_tb;
   real low_ns;
   longint cycle;
   longint watchdog_cycles;
+  longint test_start_cycle;
+  int test_failures;
   string waiting_for;
   int failures;
   int phase;
@@ -200,7 +203,7 @@ module nce_tb;
 
   // watchdog
   always @(posedge clk) begin
-    if (watchdog_cycles > 0 && cycle >= watchdog_cycles) begin
+    if (watchdog_cycles > 0 && cycle - test_start_cycle >= watchdog_cycles) begin
       string groups;
       groups = "";
       for (int g = 0; g < GROUPS; g++) begin
@@ -209,7 +212,7 @@ module nce_tb;
         end
       end
       $display("BENCH FAIL %s: watchdog after %0d cycles while waiting for %s (grid %0d, est %0d beats taken, groups%s)",
-               test, cycle, waiting_for, u_grid.accepted, u_est.accepted, groups);
+               test, cycle - test_start_cycle, waiting_for, u_grid.accepted, u_est.accepted, groups);
       $fatal(1, "watchdog");
     end
   end
@@ -274,6 +277,12 @@ module nce_tb;
   logic [319:0] cov_pending_data;
   logic [11:0] cov_pending_index;
   longint last_cov_cycle;
+  bit cov_open;
+  int cov_open_ctx;
+  int cov_stall_ctx;
+  int cov_stall_bundle;
+  int cov_stall_cycles;
+  longint cov_stall_cycle;
 
   function automatic logic [31:0] cov_next_random();
     logic [31:0] x;
@@ -313,6 +322,12 @@ module nce_tb;
 
   always @(posedge clk) begin
     logic ready;
+    if (cov_stall_cycles > 0 && rst_n && cov_valid && cov_ready && int'(cov_index[11:10]) == cov_stall_ctx
+        && int'(cov_index[9:2]) == cov_stall_bundle) begin
+      cov_stall_left = cov_stall_cycles;
+      cov_stall_cycles = 0;
+      cov_stall_cycle = cycle;
+    end
     if (cov_hold != 0) begin
       ready = 1'b0;
     end else if (cov_stall_left > 0) begin
@@ -352,6 +367,12 @@ module nce_tb;
       if (!cov_index[1]) begin
         unusable_seen++;
       end
+      if (cov_open && c != cov_open_ctx) begin
+        fail($sformatf("cov ctx %0d bundle %0d sent while the output of ctx %0d has not sent its last bundle", c,
+                       cov_index[9:2], cov_open_ctx));
+      end
+      cov_open = !cov_index[0];
+      cov_open_ctx = c;
       if (expected_queue[c].size() == 0) begin
         fail($sformatf("unexpected cov output ctx %0d bundle %0d usable %0d last %0d", c, cov_index[9:2],
                        cov_index[1], cov_index[0]));
@@ -398,6 +419,7 @@ module nce_tb;
 
   always @(negedge rst_n) begin
     unusable_seen = 0;
+    cov_open = 1'b0;
   end
 
   // AXI4-Lite master
@@ -610,6 +632,22 @@ module nce_tb;
     end
   endtask
 
+  // a bounded wait, so that a missing output is reported rather than left to the watchdog
+  task automatic wait_groups(input int first, input int count, input int limit);
+    longint start;
+    start = cycle;
+    waiting_for = $sformatf("output groups %0d to %0d", first, first + count - 1);
+    for (int g = first; g < first + count; g++) begin
+      while (group_seen[g] < group_total[g] && cycle - start < limit) begin
+        @(posedge clk);
+      end
+    end
+    for (int g = first; g < first + count; g++) begin
+      check(group_seen[g] >= group_total[g], $sformatf("output group %0d: %0d of %0d bundles after %0d cycles", g,
+                                                       group_seen[g], group_total[g], limit));
+    end
+  endtask
+
   task automatic wait_marks(input bit estimate, input int count);
     waiting_for = $sformatf("%s mark %0d", estimate ? "estimate" : "grid", count);
     while ((estimate ? u_est.marks : u_grid.marks) < count) begin
@@ -769,6 +807,23 @@ module nce_tb;
   // common end checks
   task automatic idle_checks(input logic [3:0] active, input logic [2:0] errors);
     wait_quiet(200);
+    end_checks(active, errors);
+  endtask
+
+  task automatic settled_checks(input logic [3:0] active, input logic [2:0] errors, input int limit);
+    longint start;
+    start = cycle;
+    waiting_for = "quiet output";
+    while ((cycle - last_cov_cycle < 200 || grid_valid || est_valid) && cycle - start < limit) begin
+      @(posedge clk);
+    end
+    check(!grid_valid && !est_valid,
+          $sformatf("input buses still offering beats after %0d cycles (grid record %0d, estimate record %0d)", limit,
+                    u_grid.position, u_est.position));
+    end_checks(active, errors);
+  endtask
+
+  task automatic end_checks(input logic [3:0] active, input logic [2:0] errors);
     check(expected_left() == 0, $sformatf("%0d expected cov outputs missing", expected_left()));
     reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
     reg_expect(REG_STATUS, {22'd0, active, 6'd0}, 32'hFFFF_FFFF, "STATUS when idle");
@@ -1160,56 +1215,30 @@ module nce_tb;
     idle_checks(4'b0001, 3'b000);
   endtask
 
-  // run
-  initial begin
-    failures = 0;
+  // bench state and case files of one test
+  task automatic start_test();
+    test_start_cycle = cycle;
+    test_failures = failures;
     phase = 0;
-    watchdog_cycles = 0;
     waiting_for = "reset";
-    checks_on = 1'b0;
-    clk_release_edges = 0;
-    aclk_release_edges = 0;
     cov_hold = 0;
     cov_percent = 0;
     cov_long_stalls = 0;
     cov_stall_left = 0;
+    cov_stall_ctx = 0;
+    cov_stall_bundle = 0;
+    cov_stall_cycles = 0;
+    cov_stall_cycle = -1;
     cov_received = 0;
-    unusable_seen = 0;
-    last_cov_cycle = 0;
-    cov_pending = 1'b0;
+    last_cov_cycle = cycle;
     axi_order_mode = 0;
     axi_response_delay = 0;
-    axi_write_busy = 1'b0;
-    axi_read_busy = 1'b0;
-    axi_awvalid = 1'b0;
-    axi_awaddr = '0;
-    axi_awprot = '0;
-    axi_wvalid = 1'b0;
-    axi_wdata = '0;
-    axi_wstrb = '0;
-    axi_bready = 1'b0;
-    axi_arvalid = 1'b0;
-    axi_araddr = '0;
-    axi_arprot = '0;
-    axi_rready = 1'b0;
-    cov_ready = 1'b0;
-    scan_en = 1'b0;
-    scan_in = '0;
-    rst_n = 1'b1;
-    aresetn = 1'b1;
-
-    if (!$value$plusargs("test=%s", test)) begin
-      test = "workload";
-    end
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
-    end
+    background_stop = 1'b1;
     cov_random = 32'h2545_F491 ^ seed;
     axi_random = 32'h6C07_8965 ^ (seed << 3);
-    if (!$value$plusargs("cases=%s", case_base)) begin
-      case_base = "tests/cases";
-    end
-    case_base = {case_base, "/", test};
+    u_grid.restart();
+    u_est.restart();
+    case_base = {case_folder, "/", test};
     u_grid.load({case_base, ".grid.hex"});
     u_est.load({case_base, ".est.hex"});
     load_expected({case_base, ".cov.hex"});
@@ -1238,6 +1267,70 @@ module nce_tb;
       u_grid.set_gaps(1, gap_percent, 4, seed);
       u_est.set_gaps(1, gap_percent, 4, seed * 7 + 3);
     end
+  endtask
+
+  // run
+  initial begin
+    string tests;
+    string names[$];
+    int from;
+
+    failures = 0;
+    phase = 0;
+    watchdog_cycles = 0;
+    test_start_cycle = 0;
+    waiting_for = "reset";
+    checks_on = 1'b0;
+    clk_release_edges = 0;
+    aclk_release_edges = 0;
+    cov_hold = 0;
+    cov_percent = 0;
+    cov_long_stalls = 0;
+    cov_stall_left = 0;
+    cov_received = 0;
+    unusable_seen = 0;
+    last_cov_cycle = 0;
+    cov_pending = 1'b0;
+    cov_open = 1'b0;
+    cov_open_ctx = 0;
+    axi_order_mode = 0;
+    axi_response_delay = 0;
+    axi_write_busy = 1'b0;
+    axi_read_busy = 1'b0;
+    axi_awvalid = 1'b0;
+    axi_awaddr = '0;
+    axi_awprot = '0;
+    axi_wvalid = 1'b0;
+    axi_wdata = '0;
+    axi_wstrb = '0;
+    axi_bready = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_araddr = '0;
+    axi_arprot = '0;
+    axi_rready = 1'b0;
+    cov_ready = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    rst_n = 1'b1;
+    aresetn = 1'b1;
+
+    // +test= names one test or several separated by commas, each run from a reset of both domains
+    if (!$value$plusargs("test=%s", tests)) begin
+      tests = "workload";
+    end
+    from = 0;
+    for (int i = 0; i <= tests.len(); i++) begin
+      if (i == tests.len() || tests[i] == ",") begin
+        names.push_back(tests.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("cases=%s", case_folder)) begin
+      case_folder = "tests/cases";
+    end
 
     // power-on reset of both domains
     #(0.1);
@@ -1245,36 +1338,48 @@ module nce_tb;
     aresetn = 1'b0;
     #(0.05);
     checks_on = 1'b1;
-    repeat (8) @(posedge clk);
-    release_clk_reset();
-    release_aclk_reset();
-    repeat (6) @(posedge clk);
-    waiting_for = "test start";
 
-    case (test)
-      "workload": test_workload();
-      "grid_half_rate": test_grid_half_rate();
-      "pilot_patterns": test_pilot_patterns();
-      "contexts": test_contexts();
-      "resets": test_resets();
-      "events": test_events();
-      "carrier_edge": test_carrier_edge();
-      "sources": test_sources();
-      "backpressure": test_backpressure();
-      "order_commit": test_order_commit();
-      "saturation": test_saturation();
-      default: fail($sformatf("unknown test '%s'", test));
-    endcase
+    foreach (names[n]) begin
+      test = names[n];
+      if (n > 0) begin
+        @(posedge clk);
+        #(0.4 * period_ns);
+        rst_n = 1'b0;
+        aresetn = 1'b0;
+      end
+      start_test();
+      repeat (8) @(posedge clk);
+      release_clk_reset();
+      release_aclk_reset();
+      repeat (6) @(posedge clk);
+      waiting_for = "test start";
 
-    check(u_grid.at_end() && u_est.at_end(), $sformatf("stimulus not consumed: grid record %0d, estimate record %0d",
-                                                        u_grid.position, u_est.position));
-    $display("%s: %0d grid and %0d estimate beats taken, %0d cov outputs, %0d cycles", test, u_grid.accepted,
-             u_est.accepted, cov_received, cycle);
+      case (test)
+        "workload": test_workload();
+        "grid_half_rate": test_grid_half_rate();
+        "pilot_patterns": test_pilot_patterns();
+        "contexts": test_contexts();
+        "resets": test_resets();
+        "events": test_events();
+        "carrier_edge": test_carrier_edge();
+        "sources": test_sources();
+        "backpressure": test_backpressure();
+        "order_commit": test_order_commit();
+        "saturation": test_saturation();
+        default: fail($sformatf("unknown test '%s'", test));
+      endcase
+
+      check(u_grid.at_end() && u_est.at_end(), $sformatf("stimulus not consumed: grid record %0d, estimate record %0d",
+                                                          u_grid.position, u_est.position));
+      $display("%s: %0d grid and %0d estimate beats taken, %0d cov outputs, %0d cycles, %0d checks failed", test,
+               u_grid.accepted, u_est.accepted, cov_received, cycle - test_start_cycle, failures - test_failures);
+    end
+
     if (failures == 0) begin
       $display("BENCH PASS");
       $finish;
     end else begin
-      $display("BENCH FAIL %s: %0d checks failed", test, failures);
+      $display("BENCH FAIL %s: %0d checks failed", tests, failures);
       $error("bench failed");
       $finish;
     end

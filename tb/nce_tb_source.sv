@@ -37,6 +37,7 @@ module nce_tb_source #(
   int gap_left;
   logic [31:0] random_state;
   longint last_accept_cycle;
+  longint mark_cycle;
 
   // pass timing
   longint pass_start;
@@ -45,6 +46,8 @@ module nce_tb_source #(
   int pass_max;
   int pass_last;
   int pass_expected_beats;
+  longint pass_first_cycle;
+  longint pass_last_cycle;
 
   initial begin
     valid = 1'b0;
@@ -62,11 +65,14 @@ module nce_tb_source #(
     gap_left = 0;
     random_state = 32'h1234_5678;
     last_accept_cycle = 0;
+    mark_cycle = -1;
     pass_start = -1;
     pass_beats = 0;
     pass_count = 0;
     pass_max = 0;
     pass_last = 0;
+    pass_first_cycle = -1;
+    pass_last_cycle = -1;
   end
 
   function automatic logic [31:0] next_random();
@@ -78,6 +84,29 @@ module nce_tb_source #(
     random_state = x;
     return x;
   endfunction
+
+  task automatic restart();
+    valid = 1'b0;
+    position = 0;
+    accepted = 0;
+    marks = 0;
+    skip_gate = -1;
+    enabled = 1'b0;
+    gap_mode = 0;
+    gap_percent = 0;
+    gap_max = 1;
+    gap_left = 0;
+    random_state = 32'h1234_5678;
+    last_accept_cycle = cycle;
+    mark_cycle = -1;
+    pass_start = -1;
+    pass_beats = 0;
+    pass_count = 0;
+    pass_max = 0;
+    pass_last = 0;
+    pass_first_cycle = -1;
+    pass_last_cycle = -1;
+  endtask
 
   task automatic load(input string file);
     for (int i = 0; i < DEPTH; i++) begin
@@ -154,6 +183,7 @@ module nce_tb_source #(
     if (taken) begin
       if (flags_of(position)[FLAG_MARK]) begin
         marks++;
+        mark_cycle = cycle;
       end
       position++;
       accepted++;
@@ -167,6 +197,8 @@ module nce_tb_source #(
         if (taken_index[1]) begin
           if (pass_beats == int'(taken_index[11:3]) + 1) begin
             pass_last = int'(cycle - pass_start) + 1;
+            pass_first_cycle = pass_start;
+            pass_last_cycle = cycle;
             pass_count++;
             if (pass_last > pass_max) begin
               pass_max = pass_last;
