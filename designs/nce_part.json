@@ -59,7 +59,7 @@
       "+test=contexts",
       "+test=resets",
       "+test=events",
-      "+test=carrier_edge",
+      "+test=carrier_edge,drain_stall",
       "+test=sources +seed=5",
       "+test=backpressure +seed=7",
       "+test=order_commit",

@@ -1215,6 +1215,29 @@ module nce_tb;
     idle_checks(4'b0001, 3'b000);
   endtask
 
+  task automatic test_drain_stall();
+    // held for 124 cycles after bundle 8 of a 20-bundle output, while the next context's drain is due
+    run_script(0);
+    cov_stall_ctx = 0;
+    cov_stall_bundle = 8;
+    cov_stall_cycles = 124;
+    start_sources();
+    wait_groups(0, 2, 2000);
+    check(cov_stall_cycle >= 0, "cov_ready was never held after bundle 8 of ctx 0");
+    $display("cov_ready low for 124 cycles after cycle %0d", cov_stall_cycle);
+    wait_quiet(50);
+
+    // held before the first bundle of an 11-bundle output until the next drain has long been due
+    cov_hold = 1;
+    phase = 1;
+    wait_gate(1);
+    wait_cycles(300);
+    $display("cov_ready low until cycle %0d, %0d bundles sent", cycle, cov_received);
+    cov_hold = 0;
+    wait_groups(2, 2, 2000);
+    settled_checks(4'b0111, 3'b000, 1000);
+  endtask
+
   // bench state and case files of one test
   task automatic start_test();
     test_start_cycle = cycle;
@@ -1259,6 +1282,7 @@ module nce_tb;
       "backpressure": watchdog_cycles = 20000;
       "order_commit": watchdog_cycles = 14000;
       "saturation": watchdog_cycles = 8000;
+      "drain_stall": watchdog_cycles = 8000;
       default: watchdog_cycles = 1000;
     endcase
 
@@ -1366,6 +1390,7 @@ module nce_tb;
         "backpressure": test_backpressure();
         "order_commit": test_order_commit();
         "saturation": test_saturation();
+        "drain_stall": test_drain_stall();
         default: fail($sformatf("unknown test '%s'", test));
       endcase
 

@@ -728,8 +728,33 @@ def case_saturation():
     return case
 
 
+def case_drain_stall():
+    case = Case("drain_stall", 1212)
+    # data-free carriers of 20, 4 and 11 bundles with every mask bit set
+    wide = context(n_rb=40, bundle_code=1, source=nm.SOURCE_DATA_FREE, start_rb=(10, 20, 30), w_self=128,
+                   w_side=64, store_base=0, reorder_base=0)
+    narrow = context(n_rb=8, bundle_code=1, source=nm.SOURCE_DATA_FREE, start_rb=(2, 4, 6), w_self=192,
+                     w_side=32, store_base=32, reorder_base=100)
+    eleven = context(n_rb=22, bundle_code=1, source=nm.SOURCE_DATA_FREE, start_rb=(6, 12, 18), w_self=160,
+                     w_side=48, store_base=8, reorder_base=40)
+    assert (wide.nb, narrow.nb, eleven.nb) == (20, 4, 11)
+    for ctx_id, ctx in enumerate((wide, narrow, eleven)):
+        case.configure(0, ctx_id, ctx)
+
+    # output held in the middle of a 20-bundle carrier while the next drain is due
+    for ctx_id, ctx in ((0, wide), (1, narrow)):
+        passes, _ = data_free_slot(case, ctx_id, ctx, 1, [[1] * (12 * ctx.n_rb)])
+        case.add_grid(passes[0], gate=0)
+
+    # output held before the first bundle of an 11-bundle carrier
+    for ctx_id, ctx, slot in ((2, eleven, 1), (1, narrow, 2)):
+        passes, _ = data_free_slot(case, ctx_id, ctx, slot, [[1] * (12 * ctx.n_rb)])
+        case.add_grid(passes[0], gate=1)
+    return case
+
+
 CASES = [case_workload, case_grid_half_rate, case_pilot_patterns, case_contexts, case_resets, case_events,
-         case_carrier_edge, case_sources, case_backpressure, case_order_commit, case_saturation]
+         case_carrier_edge, case_sources, case_backpressure, case_order_commit, case_saturation, case_drain_stall]
 
 
 def main():
