@@ -70,7 +70,7 @@
       "+test=pilot_patterns +seed=3",
       "+test=contexts",
       "+test=resets",
-      "+test=events",
+      "+test=events,activation_edge",
       "+test=carrier_edge,drain_stall",
       "+test=sources +seed=5",
       "+test=backpressure +seed=7",

@@ -1238,6 +1238,63 @@ module nce_tb;
     settled_checks(4'b0111, 3'b000, 1000);
   endtask
 
+  // context 1's symbol fills the pilot buffer, and context 0's slot-first beat behind it is taken at
+  // the pins and then waits until context 1's port-B pass, which comes 300 cycles late. The register
+  // script runs from the take of that beat.
+  task automatic late_pair(input int gate, input int script, input int mark);
+    longint take;
+    longint answered;
+    int passes;
+    phase = gate;
+    fork
+      begin
+        wait_marks(1'b0, mark);
+        take = u_grid.mark_cycle;
+        run_script(script);
+        answered = cycle;
+      end
+      begin
+        wait_marks(1'b1, mark);
+        wait_cycles(300);
+        passes = u_est.pass_count;
+        phase = gate + 1;
+        for (int i = 0; i < 2000 && u_est.pass_count == passes; i++) begin
+          @(posedge clk);
+        end
+      end
+    join
+    $display("context 0's first beat taken at cycle %0d, register script %0d answered by cycle %0d", take, script,
+             answered);
+    $display("context 1's port-B pass from cycle %0d to %0d", u_est.pass_first_cycle, u_est.pass_last_cycle);
+  endtask
+
+  task automatic test_activation_edge();
+    // one slot of each context, context 0 with its first settings
+    run_script(0);
+    start_sources();
+    wait_groups(0, 2, 2000);
+    wait_quiet(50);
+
+    // second settings committed when the first beat is taken, third settings written after it
+    run_script(1);
+    late_pair(1, 2, 1);
+    wait_groups(2, 2, 2000);
+    wait_quiet(50);
+    run_script(3);
+
+    // third settings not committed when the first beat is taken, COMMIT set after it
+    late_pair(3, 4, 2);
+    wait_groups(4, 2, 2000);
+    wait_quiet(50);
+    run_script(5);
+
+    // the next slot takes the third settings
+    phase = 5;
+    wait_groups(6, 1, 2000);
+    settled_checks(4'b0011, 3'b000, 1000);
+    reg_expect(commit_address(0), 32'h0, 32'hFFFF_FFFF, "COMMIT after the slot that took the third settings");
+  endtask
+
   // bench state and case files of one test
   task automatic start_test();
     test_start_cycle = cycle;
@@ -1283,6 +1340,7 @@ module nce_tb;
       "order_commit": watchdog_cycles = 14000;
       "saturation": watchdog_cycles = 8000;
       "drain_stall": watchdog_cycles = 8000;
+      "activation_edge": watchdog_cycles = 14000;
       default: watchdog_cycles = 1000;
     endcase
 
@@ -1391,6 +1449,7 @@ module nce_tb;
         "order_commit": test_order_commit();
         "saturation": test_saturation();
         "drain_stall": test_drain_stall();
+        "activation_edge": test_activation_edge();
         default: fail($sformatf("unknown test '%s'", test));
       endcase
 

@@ -753,8 +753,58 @@ def case_drain_stall():
     return case
 
 
+def case_activation_edge():
+    case = Case("activation_edge", 1313)
+    old = context(n_rb=32, bundle_code=1, start_rb=(8, 16, 24), d=3, d_last=3, w_self=128, w_side=64, n_id=300,
+                  cover=0b0010_0000, port_en=3, store_base=0, reorder_base=0)
+    committed = context(**{**old.__dict__, "n_id": 301, "d": 2, "d_last": 2, "w_self": 192, "w_side": 32})
+    later = context(**{**old.__dict__, "n_id": 302, "d": 4, "d_last": 4, "w_self": 64, "w_side": 96})
+    other = context(n_rb=32, bundle_code=1, start_rb=(8, 16, 24), d=3, d_last=3, w_self=128, w_side=64, n_id=310,
+                    cover=0b0010_0000, port_en=3, store_base=16, reorder_base=40)
+    case.configure(0, 0, old)
+    case.configure(0, 1, other)
+    for ctx_id, ctx in ((0, old), (1, other)):
+        passes, _ = residual_slot(case, ctx_id, ctx, 1, [2])
+        add_symbols(case, passes, gate=0)
+
+    def pair(gate, slot, settings):
+        """Context 1's symbol, then context 0's slot-first symbol behind it in the base FIFO. Context 1's
+        port-B pass and everything after it on the estimate bus wait for the next gate."""
+        ahead, _ = residual_slot(case, 1, other, slot, [3])
+        behind, _ = residual_slot(case, 0, settings, slot, [3])
+        case.add_grid(ahead[0][0], gate)
+        after = len(case.grid)
+        case.add_est(ahead[0][1], gate, after)
+        case.mark_est()
+        case.add_grid(behind[0][0], gate)
+        case.grid[after][1] |= FLAG_MARK
+        case.add_est(ahead[0][2], gate + 1, after)
+        case.add_est(behind[0][1], gate + 1, len(case.grid))
+        case.add_est(behind[0][2], gate + 1, len(case.grid))
+
+    # COMMIT set when the first beat is taken, then the next settings written while it waits
+    case.configure(1, 0, committed, check=False)
+    pair(1, 2, committed)
+    for number, value in enumerate(registers(later)):
+        case.write(2, nm.cfg_offset(0, number), value)
+    for number, value in enumerate(registers(later)):
+        case.read(3, nm.cfg_offset(0, number), value & MASKS[number])
+    case.read(3, nm.commit_offset(0), 0)
+
+    # COMMIT clear when the first beat is taken, then set while it waits
+    pair(3, 3, committed)
+    case.write(4, nm.commit_offset(0), 1)
+    case.read(5, nm.commit_offset(0), 1)
+
+    # the next slot takes the settings committed during the last one
+    passes, _ = residual_slot(case, 0, later, 4, [3])
+    add_symbols(case, passes, gate=5)
+    return case
+
+
 CASES = [case_workload, case_grid_half_rate, case_pilot_patterns, case_contexts, case_resets, case_events,
-         case_carrier_edge, case_sources, case_backpressure, case_order_commit, case_saturation, case_drain_stall]
+         case_carrier_edge, case_sources, case_backpressure, case_order_commit, case_saturation, case_drain_stall,
+         case_activation_edge]
 
 
 def main():
