@@ -74,7 +74,7 @@
       "+test=carrier_edge,drain_stall",
       "+test=sources +seed=5",
       "+test=backpressure +seed=7",
-      "+test=order_commit",
+      "+test=order_commit,source_change",
       "+test=backpressure +seed=11",
       "+test=contexts +gaps=20 +seed=4"
     ]

@@ -1295,6 +1295,34 @@ module nce_tb;
     reg_expect(commit_address(0), 32'h0, 32'hFFFF_FFFF, "COMMIT after the slot that took the third settings");
   endtask
 
+  task automatic test_source_change();
+    longint take;
+    int passes;
+
+    // residual slot up to its eos port-B pass, then a data-free copy committed
+    run_script(0);
+    start_sources();
+    wait_gate(0);
+    run_script(1);
+
+    // the data-free slot's first beat arrives during the residual slot's eos port-B pass
+    passes = u_est.pass_count;
+    phase = 1;
+    wait_marks(1'b1, 1);
+    phase = 2;
+    wait_marks(1'b0, 1);
+    take = u_grid.mark_cycle;
+    waiting_for = "eos port-B pass";
+    for (int i = 0; i < 2000 && u_est.pass_count == passes; i++) begin
+      @(posedge clk);
+    end
+    $display("data-free slot's first beat taken at cycle %0d, residual eos port-B pass from cycle %0d to %0d", take,
+             u_est.pass_first_cycle, u_est.pass_last_cycle);
+    wait_groups(0, 2, 2000);
+    settled_checks(4'b0001, 3'b000, 1000);
+    reg_expect(commit_address(0), 32'h0, 32'hFFFF_FFFF, "COMMIT after the data-free slot started");
+  endtask
+
   // bench state and case files of one test
   task automatic start_test();
     test_start_cycle = cycle;
@@ -1341,6 +1369,7 @@ module nce_tb;
       "saturation": watchdog_cycles = 8000;
       "drain_stall": watchdog_cycles = 8000;
       "activation_edge": watchdog_cycles = 14000;
+      "source_change": watchdog_cycles = 6000;
       default: watchdog_cycles = 1000;
     endcase
 
@@ -1450,6 +1479,7 @@ module nce_tb;
         "saturation": test_saturation();
         "drain_stall": test_drain_stall();
         "activation_edge": test_activation_edge();
+        "source_change": test_source_change();
         default: fail($sformatf("unknown test '%s'", test));
       endcase
 

@@ -802,9 +802,38 @@ def case_activation_edge():
     return case
 
 
+def case_source_change():
+    case = Case("source_change", 1414)
+    residual = context(n_rb=24, bundle_code=1, start_rb=(6, 12, 18), d=3, d_last=3, w_self=128, w_side=64,
+                       n_id=120, cover=0b0010_0000, port_en=3, store_base=4, reorder_base=10)
+    free = context(n_rb=24, bundle_code=1, source=nm.SOURCE_DATA_FREE, start_rb=(6, 12, 18), w_self=160,
+                   w_side=48, store_base=4, reorder_base=10)
+    case.configure(0, 0, residual)
+    case.configure(1, 0, free)
+
+    # the eos symbol's port-B pass waits for its own gate, and is marked part way through
+    passes, _ = residual_slot(case, 0, residual, 20, [1, 6])
+    first, last = passes
+    case.add_grid(first[0], gate=0)
+    after = len(case.grid)
+    case.add_est(first[1], 0, after)
+    case.add_est(first[2], 0, after)
+    case.est[-2 * len(first[1])][2] |= 0x4
+    case.est[-len(first[2])][2] |= 0x4
+    case.add_grid(last[0], gate=0)
+    case.add_est(last[1], 0)
+    case.add_est(last[2], 1)
+    case.mark_est(len(case.est) - len(last[2]) + 10)
+
+    passes, _ = data_free_slot(case, 0, free, 21, [random_mask(free, case.rng, 0.8)])
+    case.add_grid(passes[0], gate=2)
+    case.grid[-len(passes[0])][1] |= FLAG_MARK
+    return case
+
+
 CASES = [case_workload, case_grid_half_rate, case_pilot_patterns, case_contexts, case_resets, case_events,
          case_carrier_edge, case_sources, case_backpressure, case_order_commit, case_saturation, case_drain_stall,
-         case_activation_edge]
+         case_activation_edge, case_source_change]
 
 
 def main():
