@@ -57,7 +57,7 @@
       "+test=grid_half_rate",
       "+test=pilot_patterns +seed=3",
       "+test=contexts",
-      "+test=resets",
+      "+test=resets,off_context",
       "+test=events,activation_edge",
       "+test=carrier_edge,drain_stall",
       "+test=sources +seed=5",

@@ -1323,6 +1323,30 @@ module nce_tb;
     reg_expect(commit_address(0), 32'h0, 32'hFFFF_FFFF, "COMMIT after the data-free slot started");
   endtask
 
+  task automatic test_off_context();
+    // one symbol on both buses while context 2 is off
+    run_script(0);
+    start_sources();
+    waiting_for = "grid beats of the off context";
+    while (!u_grid.gate_done(0)) begin
+      @(posedge clk);
+    end
+    waiting_for = "estimate beats of the off context";
+    for (int i = 0; i < 1000 && !u_est.gate_done(0); i++) begin
+      @(posedge clk);
+    end
+    check(u_est.gate_done(0), $sformatf("estimate bus stopped with %0d beats of the off context's symbol left",
+                                        u_est.remaining_in_gate(0)));
+    wait_cycles(50);
+    reg_expect(REG_ERROR, 32'h2, 32'hFFFF_FFFF, "ERROR after the off context's symbol");
+
+    // settings committed, then five one-symbol slots
+    run_script(1);
+    phase = 1;
+    wait_groups(0, 5, 3000);
+    settled_checks(4'b0100, 3'b010, 1000);
+  endtask
+
   // bench state and case files of one test
   task automatic start_test();
     test_start_cycle = cycle;
@@ -1370,6 +1394,7 @@ module nce_tb;
       "drain_stall": watchdog_cycles = 8000;
       "activation_edge": watchdog_cycles = 14000;
       "source_change": watchdog_cycles = 6000;
+      "off_context": watchdog_cycles = 8000;
       default: watchdog_cycles = 1000;
     endcase
 
@@ -1480,6 +1505,7 @@ module nce_tb;
         "drain_stall": test_drain_stall();
         "activation_edge": test_activation_edge();
         "source_change": test_source_change();
+        "off_context": test_off_context();
         default: fail($sformatf("unknown test '%s'", test));
       endcase
 

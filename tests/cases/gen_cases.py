@@ -831,9 +831,28 @@ def case_source_change():
     return case
 
 
+def case_off_context():
+    case = Case("off_context", 1515)
+    small = context(n_rb=24, bundle_code=1, start_rb=(6, 12, 18), d=3, d_last=3, w_self=128, w_side=64, n_id=77,
+                    cover=0b0010_0000, port_en=3, store_base=8, reorder_base=60)
+    assert small.pass_beats == 36
+    case.read(0, nm.REG_STATUS, 0)
+    case.read(0, nm.REG_ERROR, 0)
+    case.read(0, nm.commit_offset(2), 0)
+
+    # one symbol while the context is off, then five one-symbol slots after COMMIT
+    passes, _ = residual_slot(case, 2, small, 1, [2], expect=False)
+    add_symbols(case, passes, gate=0)
+    case.configure(1, 2, small)
+    for slot in range(2, 7):
+        passes, _ = residual_slot(case, 2, small, slot, [2])
+        add_symbols(case, passes, gate=1)
+    return case
+
+
 CASES = [case_workload, case_grid_half_rate, case_pilot_patterns, case_contexts, case_resets, case_events,
          case_carrier_edge, case_sources, case_backpressure, case_order_commit, case_saturation, case_drain_stall,
-         case_activation_edge, case_source_change]
+         case_activation_edge, case_source_change, case_off_context]
 
 
 def main():
