@@ -57,12 +57,12 @@
       "+test=grid_half_rate",
       "+test=pilot_patterns +seed=3",
       "+test=contexts",
-      "+test=resets",
-      "+test=events",
-      "+test=carrier_edge",
+      "+test=resets,off_context",
+      "+test=events,activation_edge",
+      "+test=carrier_edge,drain_stall",
       "+test=sources +seed=5",
       "+test=backpressure +seed=7",
-      "+test=order_commit",
+      "+test=order_commit,source_change",
       "+test=contexts +gaps=20 +seed=4"
     ]
   },

@@ -24,6 +24,7 @@ module nce_tb;
 
   // run options
   string test;
+  string case_folder;
   string case_base;
   int unsigned seed;
   real period_ns;
@@ -31,6 +32,8 @@ module nce_tb;
   real low_ns;
   longint cycle;
   longint watchdog_cycles;
+  longint test_start_cycle;
+  int test_failures;
   string waiting_for;
   int failures;
   int phase;
@@ -200,7 +203,7 @@ module nce_tb;
 
   // watchdog
   always @(posedge clk) begin
-    if (watchdog_cycles > 0 && cycle >= watchdog_cycles) begin
+    if (watchdog_cycles > 0 && cycle - test_start_cycle >= watchdog_cycles) begin
       string groups;
       groups = "";
       for (int g = 0; g < GROUPS; g++) begin
@@ -209,7 +212,7 @@ module nce_tb;
         end
       end
       $display("BENCH FAIL %s: watchdog after %0d cycles while waiting for %s (grid %0d, est %0d beats taken, groups%s)",
-               test, cycle, waiting_for, u_grid.accepted, u_est.accepted, groups);
+               test, cycle - test_start_cycle, waiting_for, u_grid.accepted, u_est.accepted, groups);
       $fatal(1, "watchdog");
     end
   end
@@ -274,6 +277,12 @@ module nce_tb;
   logic [319:0] cov_pending_data;
   logic [11:0] cov_pending_index;
   longint last_cov_cycle;
+  bit cov_open;
+  int cov_open_ctx;
+  int cov_stall_ctx;
+  int cov_stall_bundle;
+  int cov_stall_cycles;
+  longint cov_stall_cycle;
 
   function automatic logic [31:0] cov_next_random();
     logic [31:0] x;
@@ -313,6 +322,12 @@ module nce_tb;
 
   always @(posedge clk) begin
     logic ready;
+    if (cov_stall_cycles > 0 && rst_n && cov_valid && cov_ready && int'(cov_index[11:10]) == cov_stall_ctx
+        && int'(cov_index[9:2]) == cov_stall_bundle) begin
+      cov_stall_left = cov_stall_cycles;
+      cov_stall_cycles = 0;
+      cov_stall_cycle = cycle;
+    end
     if (cov_hold != 0) begin
       ready = 1'b0;
     end else if (cov_stall_left > 0) begin
@@ -352,6 +367,12 @@ module nce_tb;
       if (!cov_index[1]) begin
         unusable_seen++;
       end
+      if (cov_open && c != cov_open_ctx) begin
+        fail($sformatf("cov ctx %0d bundle %0d sent while the output of ctx %0d has not sent its last bundle", c,
+                       cov_index[9:2], cov_open_ctx));
+      end
+      cov_open = !cov_index[0];
+      cov_open_ctx = c;
       if (expected_queue[c].size() == 0) begin
         fail($sformatf("unexpected cov output ctx %0d bundle %0d usable %0d last %0d", c, cov_index[9:2],
                        cov_index[1], cov_index[0]));
@@ -398,6 +419,7 @@ module nce_tb;
 
   always @(negedge rst_n) begin
     unusable_seen = 0;
+    cov_open = 1'b0;
   end
 
   // AXI4-Lite master
@@ -610,6 +632,22 @@ module nce_tb;
     end
   endtask
 
+  // a bounded wait, so that a missing output is reported rather than left to the watchdog
+  task automatic wait_groups(input int first, input int count, input int limit);
+    longint start;
+    start = cycle;
+    waiting_for = $sformatf("output groups %0d to %0d", first, first + count - 1);
+    for (int g = first; g < first + count; g++) begin
+      while (group_seen[g] < group_total[g] && cycle - start < limit) begin
+        @(posedge clk);
+      end
+    end
+    for (int g = first; g < first + count; g++) begin
+      check(group_seen[g] >= group_total[g], $sformatf("output group %0d: %0d of %0d bundles after %0d cycles", g,
+                                                       group_seen[g], group_total[g], limit));
+    end
+  endtask
+
   task automatic wait_marks(input bit estimate, input int count);
     waiting_for = $sformatf("%s mark %0d", estimate ? "estimate" : "grid", count);
     while ((estimate ? u_est.marks : u_grid.marks) < count) begin
@@ -769,6 +807,23 @@ module nce_tb;
   // common end checks
   task automatic idle_checks(input logic [3:0] active, input logic [2:0] errors);
     wait_quiet(200);
+    end_checks(active, errors);
+  endtask
+
+  task automatic settled_checks(input logic [3:0] active, input logic [2:0] errors, input int limit);
+    longint start;
+    start = cycle;
+    waiting_for = "quiet output";
+    while ((cycle - last_cov_cycle < 200 || grid_valid || est_valid) && cycle - start < limit) begin
+      @(posedge clk);
+    end
+    check(!grid_valid && !est_valid,
+          $sformatf("input buses still offering beats after %0d cycles (grid record %0d, estimate record %0d)", limit,
+                    u_grid.position, u_est.position));
+    end_checks(active, errors);
+  endtask
+
+  task automatic end_checks(input logic [3:0] active, input logic [2:0] errors);
     check(expected_left() == 0, $sformatf("%0d expected cov outputs missing", expected_left()));
     reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
     reg_expect(REG_STATUS, {22'd0, active, 6'd0}, 32'hFFFF_FFFF, "STATUS when idle");
@@ -1160,11 +1215,206 @@ module nce_tb;
     idle_checks(4'b0001, 3'b000);
   endtask
 
+  task automatic test_drain_stall();
+    // held for 124 cycles after bundle 8 of a 20-bundle output, while the next context's drain is due
+    run_script(0);
+    cov_stall_ctx = 0;
+    cov_stall_bundle = 8;
+    cov_stall_cycles = 124;
+    start_sources();
+    wait_groups(0, 2, 2000);
+    check(cov_stall_cycle >= 0, "cov_ready was never held after bundle 8 of ctx 0");
+    $display("cov_ready low for 124 cycles after cycle %0d", cov_stall_cycle);
+    wait_quiet(50);
+
+    // held before the first bundle of an 11-bundle output until the next drain has long been due
+    cov_hold = 1;
+    phase = 1;
+    wait_gate(1);
+    wait_cycles(300);
+    $display("cov_ready low until cycle %0d, %0d bundles sent", cycle, cov_received);
+    cov_hold = 0;
+    wait_groups(2, 2, 2000);
+    settled_checks(4'b0111, 3'b000, 1000);
+  endtask
+
+  // context 1's symbol fills the pilot buffer, and context 0's slot-first beat behind it is taken at
+  // the pins and then waits until context 1's port-B pass, which comes 300 cycles late. The register
+  // script runs from the take of that beat.
+  task automatic late_pair(input int gate, input int script, input int mark);
+    longint take;
+    longint answered;
+    int passes;
+    phase = gate;
+    fork
+      begin
+        wait_marks(1'b0, mark);
+        take = u_grid.mark_cycle;
+        run_script(script);
+        answered = cycle;
+      end
+      begin
+        wait_marks(1'b1, mark);
+        wait_cycles(300);
+        passes = u_est.pass_count;
+        phase = gate + 1;
+        for (int i = 0; i < 2000 && u_est.pass_count == passes; i++) begin
+          @(posedge clk);
+        end
+      end
+    join
+    $display("context 0's first beat taken at cycle %0d, register script %0d answered by cycle %0d", take, script,
+             answered);
+    $display("context 1's port-B pass from cycle %0d to %0d", u_est.pass_first_cycle, u_est.pass_last_cycle);
+  endtask
+
+  task automatic test_activation_edge();
+    // one slot of each context, context 0 with its first settings
+    run_script(0);
+    start_sources();
+    wait_groups(0, 2, 2000);
+    wait_quiet(50);
+
+    // second settings committed when the first beat is taken, third settings written after it
+    run_script(1);
+    late_pair(1, 2, 1);
+    wait_groups(2, 2, 2000);
+    wait_quiet(50);
+    run_script(3);
+
+    // third settings not committed when the first beat is taken, COMMIT set after it
+    late_pair(3, 4, 2);
+    wait_groups(4, 2, 2000);
+    wait_quiet(50);
+    run_script(5);
+
+    // the next slot takes the third settings
+    phase = 5;
+    wait_groups(6, 1, 2000);
+    settled_checks(4'b0011, 3'b000, 1000);
+    reg_expect(commit_address(0), 32'h0, 32'hFFFF_FFFF, "COMMIT after the slot that took the third settings");
+  endtask
+
+  task automatic test_source_change();
+    longint take;
+    int passes;
+
+    // residual slot up to its eos port-B pass, then a data-free copy committed
+    run_script(0);
+    start_sources();
+    wait_gate(0);
+    run_script(1);
+
+    // the data-free slot's first beat arrives during the residual slot's eos port-B pass
+    passes = u_est.pass_count;
+    phase = 1;
+    wait_marks(1'b1, 1);
+    phase = 2;
+    wait_marks(1'b0, 1);
+    take = u_grid.mark_cycle;
+    waiting_for = "eos port-B pass";
+    for (int i = 0; i < 2000 && u_est.pass_count == passes; i++) begin
+      @(posedge clk);
+    end
+    $display("data-free slot's first beat taken at cycle %0d, residual eos port-B pass from cycle %0d to %0d", take,
+             u_est.pass_first_cycle, u_est.pass_last_cycle);
+    wait_groups(0, 2, 2000);
+    settled_checks(4'b0001, 3'b000, 1000);
+    reg_expect(commit_address(0), 32'h0, 32'hFFFF_FFFF, "COMMIT after the data-free slot started");
+  endtask
+
+  task automatic test_off_context();
+    // one symbol on both buses while context 2 is off
+    run_script(0);
+    start_sources();
+    waiting_for = "grid beats of the off context";
+    while (!u_grid.gate_done(0)) begin
+      @(posedge clk);
+    end
+    waiting_for = "estimate beats of the off context";
+    for (int i = 0; i < 1000 && !u_est.gate_done(0); i++) begin
+      @(posedge clk);
+    end
+    check(u_est.gate_done(0), $sformatf("estimate bus stopped with %0d beats of the off context's symbol left",
+                                        u_est.remaining_in_gate(0)));
+    wait_cycles(50);
+    reg_expect(REG_ERROR, 32'h2, 32'hFFFF_FFFF, "ERROR after the off context's symbol");
+
+    // settings committed, then five one-symbol slots
+    run_script(1);
+    phase = 1;
+    wait_groups(0, 5, 3000);
+    settled_checks(4'b0100, 3'b010, 1000);
+  endtask
+
+  // bench state and case files of one test
+  task automatic start_test();
+    test_start_cycle = cycle;
+    test_failures = failures;
+    phase = 0;
+    waiting_for = "reset";
+    cov_hold = 0;
+    cov_percent = 0;
+    cov_long_stalls = 0;
+    cov_stall_left = 0;
+    cov_stall_ctx = 0;
+    cov_stall_bundle = 0;
+    cov_stall_cycles = 0;
+    cov_stall_cycle = -1;
+    cov_received = 0;
+    last_cov_cycle = cycle;
+    axi_order_mode = 0;
+    axi_response_delay = 0;
+    background_stop = 1'b1;
+    cov_random = 32'h2545_F491 ^ seed;
+    axi_random = 32'h6C07_8965 ^ (seed << 3);
+    u_grid.restart();
+    u_est.restart();
+    case_base = {case_folder, "/", test};
+    u_grid.load({case_base, ".grid.hex"});
+    u_est.load({case_base, ".est.hex"});
+    load_expected({case_base, ".cov.hex"});
+    for (int i = 0; i < REG_DEPTH; i++) begin
+      reg_records[i] = {8'd0, OP_END, 52'd0};
+    end
+    $readmemh({case_base, ".reg.hex"}, reg_records);
+
+    case (test)
+      "workload": watchdog_cycles = 8000;
+      "grid_half_rate": watchdog_cycles = 6000;
+      "pilot_patterns": watchdog_cycles = 8000;
+      "contexts": watchdog_cycles = 16000;
+      "resets": watchdog_cycles = 12000;
+      "events": watchdog_cycles = 12000;
+      "carrier_edge": watchdog_cycles = 10000;
+      "sources": watchdog_cycles = 8000;
+      "backpressure": watchdog_cycles = 20000;
+      "order_commit": watchdog_cycles = 14000;
+      "saturation": watchdog_cycles = 8000;
+      "drain_stall": watchdog_cycles = 8000;
+      "activation_edge": watchdog_cycles = 14000;
+      "source_change": watchdog_cycles = 6000;
+      "off_context": watchdog_cycles = 8000;
+      default: watchdog_cycles = 1000;
+    endcase
+
+    // optional random gaps on both input buses for any test
+    if ($value$plusargs("gaps=%d", gap_percent)) begin
+      u_grid.set_gaps(1, gap_percent, 4, seed);
+      u_est.set_gaps(1, gap_percent, 4, seed * 7 + 3);
+    end
+  endtask
+
   // run
   initial begin
+    string tests;
+    string names[$];
+    int from;
+
     failures = 0;
     phase = 0;
     watchdog_cycles = 0;
+    test_start_cycle = 0;
     waiting_for = "reset";
     checks_on = 1'b0;
     clk_release_edges = 0;
@@ -1177,6 +1427,8 @@ module nce_tb;
     unusable_seen = 0;
     last_cov_cycle = 0;
     cov_pending = 1'b0;
+    cov_open = 1'b0;
+    cov_open_ctx = 0;
     axi_order_mode = 0;
     axi_response_delay = 0;
     axi_write_busy = 1'b0;
@@ -1198,45 +1450,22 @@ module nce_tb;
     rst_n = 1'b1;
     aresetn = 1'b1;
 
-    if (!$value$plusargs("test=%s", test)) begin
-      test = "workload";
+    // +test= names one test or several separated by commas, each run from a reset of both domains
+    if (!$value$plusargs("test=%s", tests)) begin
+      tests = "workload";
+    end
+    from = 0;
+    for (int i = 0; i <= tests.len(); i++) begin
+      if (i == tests.len() || tests[i] == ",") begin
+        names.push_back(tests.substr(from, i - 1));
+        from = i + 1;
+      end
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
-    cov_random = 32'h2545_F491 ^ seed;
-    axi_random = 32'h6C07_8965 ^ (seed << 3);
-    if (!$value$plusargs("cases=%s", case_base)) begin
-      case_base = "tests/cases";
-    end
-    case_base = {case_base, "/", test};
-    u_grid.load({case_base, ".grid.hex"});
-    u_est.load({case_base, ".est.hex"});
-    load_expected({case_base, ".cov.hex"});
-    for (int i = 0; i < REG_DEPTH; i++) begin
-      reg_records[i] = {8'd0, OP_END, 52'd0};
-    end
-    $readmemh({case_base, ".reg.hex"}, reg_records);
-
-    case (test)
-      "workload": watchdog_cycles = 8000;
-      "grid_half_rate": watchdog_cycles = 6000;
-      "pilot_patterns": watchdog_cycles = 8000;
-      "contexts": watchdog_cycles = 16000;
-      "resets": watchdog_cycles = 12000;
-      "events": watchdog_cycles = 12000;
-      "carrier_edge": watchdog_cycles = 10000;
-      "sources": watchdog_cycles = 8000;
-      "backpressure": watchdog_cycles = 20000;
-      "order_commit": watchdog_cycles = 14000;
-      "saturation": watchdog_cycles = 8000;
-      default: watchdog_cycles = 1000;
-    endcase
-
-    // optional random gaps on both input buses for any test
-    if ($value$plusargs("gaps=%d", gap_percent)) begin
-      u_grid.set_gaps(1, gap_percent, 4, seed);
-      u_est.set_gaps(1, gap_percent, 4, seed * 7 + 3);
+    if (!$value$plusargs("cases=%s", case_folder)) begin
+      case_folder = "tests/cases";
     end
 
     // power-on reset of both domains
@@ -1245,36 +1474,52 @@ module nce_tb;
     aresetn = 1'b0;
     #(0.05);
     checks_on = 1'b1;
-    repeat (8) @(posedge clk);
-    release_clk_reset();
-    release_aclk_reset();
-    repeat (6) @(posedge clk);
-    waiting_for = "test start";
 
-    case (test)
-      "workload": test_workload();
-      "grid_half_rate": test_grid_half_rate();
-      "pilot_patterns": test_pilot_patterns();
-      "contexts": test_contexts();
-      "resets": test_resets();
-      "events": test_events();
-      "carrier_edge": test_carrier_edge();
-      "sources": test_sources();
-      "backpressure": test_backpressure();
-      "order_commit": test_order_commit();
-      "saturation": test_saturation();
-      default: fail($sformatf("unknown test '%s'", test));
-    endcase
+    foreach (names[n]) begin
+      test = names[n];
+      if (n > 0) begin
+        @(posedge clk);
+        #(0.4 * period_ns);
+        rst_n = 1'b0;
+        aresetn = 1'b0;
+      end
+      start_test();
+      repeat (8) @(posedge clk);
+      release_clk_reset();
+      release_aclk_reset();
+      repeat (6) @(posedge clk);
+      waiting_for = "test start";
 
-    check(u_grid.at_end() && u_est.at_end(), $sformatf("stimulus not consumed: grid record %0d, estimate record %0d",
-                                                        u_grid.position, u_est.position));
-    $display("%s: %0d grid and %0d estimate beats taken, %0d cov outputs, %0d cycles", test, u_grid.accepted,
-             u_est.accepted, cov_received, cycle);
+      case (test)
+        "workload": test_workload();
+        "grid_half_rate": test_grid_half_rate();
+        "pilot_patterns": test_pilot_patterns();
+        "contexts": test_contexts();
+        "resets": test_resets();
+        "events": test_events();
+        "carrier_edge": test_carrier_edge();
+        "sources": test_sources();
+        "backpressure": test_backpressure();
+        "order_commit": test_order_commit();
+        "saturation": test_saturation();
+        "drain_stall": test_drain_stall();
+        "activation_edge": test_activation_edge();
+        "source_change": test_source_change();
+        "off_context": test_off_context();
+        default: fail($sformatf("unknown test '%s'", test));
+      endcase
+
+      check(u_grid.at_end() && u_est.at_end(), $sformatf("stimulus not consumed: grid record %0d, estimate record %0d",
+                                                          u_grid.position, u_est.position));
+      $display("%s: %0d grid and %0d estimate beats taken, %0d cov outputs, %0d cycles, %0d checks failed", test,
+               u_grid.accepted, u_est.accepted, cov_received, cycle - test_start_cycle, failures - test_failures);
+    end
+
     if (failures == 0) begin
       $display("BENCH PASS");
       $finish;
     end else begin
-      $display("BENCH FAIL %s: %0d checks failed", test, failures);
+      $display("BENCH FAIL %s: %0d checks failed", tests, failures);
       $error("bench failed");
       $finish;
     end

@@ -728,8 +728,131 @@ def case_saturation():
     return case
 
 
+def case_drain_stall():
+    case = Case("drain_stall", 1212)
+    # data-free carriers of 20, 4 and 11 bundles with every mask bit set
+    wide = context(n_rb=40, bundle_code=1, source=nm.SOURCE_DATA_FREE, start_rb=(10, 20, 30), w_self=128,
+                   w_side=64, store_base=0, reorder_base=0)
+    narrow = context(n_rb=8, bundle_code=1, source=nm.SOURCE_DATA_FREE, start_rb=(2, 4, 6), w_self=192,
+                     w_side=32, store_base=32, reorder_base=100)
+    eleven = context(n_rb=22, bundle_code=1, source=nm.SOURCE_DATA_FREE, start_rb=(6, 12, 18), w_self=160,
+                     w_side=48, store_base=8, reorder_base=40)
+    assert (wide.nb, narrow.nb, eleven.nb) == (20, 4, 11)
+    for ctx_id, ctx in enumerate((wide, narrow, eleven)):
+        case.configure(0, ctx_id, ctx)
+
+    # output held in the middle of a 20-bundle carrier while the next drain is due
+    for ctx_id, ctx in ((0, wide), (1, narrow)):
+        passes, _ = data_free_slot(case, ctx_id, ctx, 1, [[1] * (12 * ctx.n_rb)])
+        case.add_grid(passes[0], gate=0)
+
+    # output held before the first bundle of an 11-bundle carrier
+    for ctx_id, ctx, slot in ((2, eleven, 1), (1, narrow, 2)):
+        passes, _ = data_free_slot(case, ctx_id, ctx, slot, [[1] * (12 * ctx.n_rb)])
+        case.add_grid(passes[0], gate=1)
+    return case
+
+
+def case_activation_edge():
+    case = Case("activation_edge", 1313)
+    old = context(n_rb=32, bundle_code=1, start_rb=(8, 16, 24), d=3, d_last=3, w_self=128, w_side=64, n_id=300,
+                  cover=0b0010_0000, port_en=3, store_base=0, reorder_base=0)
+    committed = context(**{**old.__dict__, "n_id": 301, "d": 2, "d_last": 2, "w_self": 192, "w_side": 32})
+    later = context(**{**old.__dict__, "n_id": 302, "d": 4, "d_last": 4, "w_self": 64, "w_side": 96})
+    other = context(n_rb=32, bundle_code=1, start_rb=(8, 16, 24), d=3, d_last=3, w_self=128, w_side=64, n_id=310,
+                    cover=0b0010_0000, port_en=3, store_base=16, reorder_base=40)
+    case.configure(0, 0, old)
+    case.configure(0, 1, other)
+    for ctx_id, ctx in ((0, old), (1, other)):
+        passes, _ = residual_slot(case, ctx_id, ctx, 1, [2])
+        add_symbols(case, passes, gate=0)
+
+    def pair(gate, slot, settings):
+        """Context 1's symbol, then context 0's slot-first symbol behind it in the base FIFO. Context 1's
+        port-B pass and everything after it on the estimate bus wait for the next gate."""
+        ahead, _ = residual_slot(case, 1, other, slot, [3])
+        behind, _ = residual_slot(case, 0, settings, slot, [3])
+        case.add_grid(ahead[0][0], gate)
+        after = len(case.grid)
+        case.add_est(ahead[0][1], gate, after)
+        case.mark_est()
+        case.add_grid(behind[0][0], gate)
+        case.grid[after][1] |= FLAG_MARK
+        case.add_est(ahead[0][2], gate + 1, after)
+        case.add_est(behind[0][1], gate + 1, len(case.grid))
+        case.add_est(behind[0][2], gate + 1, len(case.grid))
+
+    # COMMIT set when the first beat is taken, then the next settings written while it waits
+    case.configure(1, 0, committed, check=False)
+    pair(1, 2, committed)
+    for number, value in enumerate(registers(later)):
+        case.write(2, nm.cfg_offset(0, number), value)
+    for number, value in enumerate(registers(later)):
+        case.read(3, nm.cfg_offset(0, number), value & MASKS[number])
+    case.read(3, nm.commit_offset(0), 0)
+
+    # COMMIT clear when the first beat is taken, then set while it waits
+    pair(3, 3, committed)
+    case.write(4, nm.commit_offset(0), 1)
+    case.read(5, nm.commit_offset(0), 1)
+
+    # the next slot takes the settings committed during the last one
+    passes, _ = residual_slot(case, 0, later, 4, [3])
+    add_symbols(case, passes, gate=5)
+    return case
+
+
+def case_source_change():
+    case = Case("source_change", 1414)
+    residual = context(n_rb=24, bundle_code=1, start_rb=(6, 12, 18), d=3, d_last=3, w_self=128, w_side=64,
+                       n_id=120, cover=0b0010_0000, port_en=3, store_base=4, reorder_base=10)
+    free = context(n_rb=24, bundle_code=1, source=nm.SOURCE_DATA_FREE, start_rb=(6, 12, 18), w_self=160,
+                   w_side=48, store_base=4, reorder_base=10)
+    case.configure(0, 0, residual)
+    case.configure(1, 0, free)
+
+    # the eos symbol's port-B pass waits for its own gate, and is marked part way through
+    passes, _ = residual_slot(case, 0, residual, 20, [1, 6])
+    first, last = passes
+    case.add_grid(first[0], gate=0)
+    after = len(case.grid)
+    case.add_est(first[1], 0, after)
+    case.add_est(first[2], 0, after)
+    case.est[-2 * len(first[1])][2] |= 0x4
+    case.est[-len(first[2])][2] |= 0x4
+    case.add_grid(last[0], gate=0)
+    case.add_est(last[1], 0)
+    case.add_est(last[2], 1)
+    case.mark_est(len(case.est) - len(last[2]) + 10)
+
+    passes, _ = data_free_slot(case, 0, free, 21, [random_mask(free, case.rng, 0.8)])
+    case.add_grid(passes[0], gate=2)
+    case.grid[-len(passes[0])][1] |= FLAG_MARK
+    return case
+
+
+def case_off_context():
+    case = Case("off_context", 1515)
+    small = context(n_rb=24, bundle_code=1, start_rb=(6, 12, 18), d=3, d_last=3, w_self=128, w_side=64, n_id=77,
+                    cover=0b0010_0000, port_en=3, store_base=8, reorder_base=60)
+    assert small.pass_beats == 36
+    case.read(0, nm.REG_STATUS, 0)
+    case.read(0, nm.REG_ERROR, 0)
+    case.read(0, nm.commit_offset(2), 0)
+
+    # one symbol while the context is off, then five one-symbol slots after COMMIT
+    passes, _ = residual_slot(case, 2, small, 1, [2], expect=False)
+    add_symbols(case, passes, gate=0)
+    case.configure(1, 2, small)
+    for slot in range(2, 7):
+        passes, _ = residual_slot(case, 2, small, slot, [2])
+        add_symbols(case, passes, gate=1)
+    return case
+
+
 CASES = [case_workload, case_grid_half_rate, case_pilot_patterns, case_contexts, case_resets, case_events,
-         case_carrier_edge, case_sources, case_backpressure, case_order_commit, case_saturation]
+         case_carrier_edge, case_sources, case_backpressure, case_order_commit, case_saturation, case_drain_stall,
+         case_activation_edge, case_source_change, case_off_context]
 
 
 def main():
