@@ -187,7 +187,7 @@ class Context:
             problems.append("n_rb")
         for p in range(PARTITIONS):
             start, rbs = self.partition_range(p)
-            if rbs < 0 or rbs > 127:
+            if rbs < 0 or rbs > 85:
                 problems.append(f"partition {p} size {rbs}")
             if (start % self.bsize and start != self.n_rb) or (rbs % self.bsize and not self.partition_last_short(p)):
                 problems.append(f"partition {p} not on bundle boundaries")
