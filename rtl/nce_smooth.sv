@@ -91,7 +91,11 @@ module nce_smooth (
   // bundle b leaves with step b+1, so step 0 produces nothing.
   assign produce = (step != 9'd0);
   assign issue = active && (reserved < 3'(DEPTH));
-  assign reading = active && (step < nb);
+
+  // the flush step can wait for room in the output buffer, and ctx and
+  // w_side serve its bundle until the weight stage. Holding reading until
+  // then keeps the next output's start away from both.
+  assign reading = active || valid0 || valid1 || valid2 || valid3;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
