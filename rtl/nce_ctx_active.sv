@@ -7,6 +7,8 @@ module nce_ctx_active (
   input  logic             activate,
   input  logic [1:0]       activate_ctx,
   input  logic             activate_commit,
+  input  logic [3:0]       stage_hold,
+  output logic [3:0]       staged_commit,
 
   // pending copies, register layout without unused bits
   input  logic [3:0][17:0] pending_cfg0,
@@ -16,6 +18,8 @@ module nce_ctx_active (
   input  logic [3:0][25:0] pending_cfg4,
   input  logic [3:0][25:0] pending_cfg5,
   input  logic [3:0][13:0] pending_cfg6,
+  input  logic [3:0]       commit,
+  input  logic [3:0]       pending_write,
 
   // context state
   output logic [3:0]       ctx_on,
@@ -48,6 +52,14 @@ module nce_ctx_active (
   output logic [3:0][3:0]       drain_lastshort
 );
 
+  logic [3:0][17:0] staged_cfg0;
+  logic [3:0][26:0] staged_cfg1;
+  logic [3:0][15:0] staged_cfg2;
+  logic [3:0][7:0] staged_cfg3;
+  logic [3:0][25:0] staged_cfg4;
+  logic [3:0][25:0] staged_cfg5;
+  logic [3:0][13:0] staged_cfg6;
+  logic [3:0] staged_clk;
   logic [3:0][17:0] active_cfg0;
   logic [3:0][26:0] active_cfg1;
   logic [3:0][15:0] active_cfg2;
@@ -58,6 +70,74 @@ module nce_ctx_active (
   logic [3:0] active_clk;
   logic derive_pending;
   logic derive_clk;
+
+  // staged copies
+  // each trails its pending copy by one clk edge, so the edge after a take
+  // still finds the values from before the take edge
+  for (genvar c = 0; c < 4; c++) begin : g_staged
+    logic write_seen;
+    logic stale;
+    logic load;
+
+    logic [17:0] copy0;
+    logic [26:0] copy1;
+    logic [15:0] copy2;
+    logic [7:0] copy3;
+    logic [25:0] copy4;
+    logic [25:0] copy5;
+    logic [13:0] copy6;
+
+    assign load = !stage_hold[c] && (write_seen || stale);
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        write_seen <= 1'b0;
+        stale <= 1'b1;
+        staged_commit[c] <= 1'b0;
+      end else begin
+        write_seen <= pending_write[c];
+        stale <= stage_hold[c] && (stale || write_seen);
+        if (!stage_hold[c]) begin
+          staged_commit[c] <= commit[c];
+        end
+      end
+    end
+
+    nce_clock_gate u_staged_gate (
+      .clk         (clk),
+      .enable      (load || !reset_n),
+      .test_enable (scan_en),
+      .gated_clk   (staged_clk[c])
+    );
+
+    always_ff @(posedge staged_clk[c]) begin
+      if (!reset_n) begin
+        copy0 <= '0;
+        copy1 <= '0;
+        copy2 <= '0;
+        copy3 <= '0;
+        copy4 <= '0;
+        copy5 <= '0;
+        copy6 <= '0;
+      end else begin
+        copy0 <= pending_cfg0[c];
+        copy1 <= pending_cfg1[c];
+        copy2 <= pending_cfg2[c];
+        copy3 <= pending_cfg3[c];
+        copy4 <= pending_cfg4[c];
+        copy5 <= pending_cfg5[c];
+        copy6 <= pending_cfg6[c];
+      end
+    end
+
+    assign staged_cfg0[c] = copy0;
+    assign staged_cfg1[c] = copy1;
+    assign staged_cfg2[c] = copy2;
+    assign staged_cfg3[c] = copy3;
+    assign staged_cfg4[c] = copy4;
+    assign staged_cfg5[c] = copy5;
+    assign staged_cfg6[c] = copy6;
+  end
 
   // active copies
   for (genvar c = 0; c < 4; c++) begin : g_active
@@ -90,13 +170,13 @@ module nce_ctx_active (
         copy5 <= '0;
         copy6 <= '0;
       end else begin
-        copy0 <= pending_cfg0[c];
-        copy1 <= pending_cfg1[c];
-        copy2 <= pending_cfg2[c];
-        copy3 <= pending_cfg3[c];
-        copy4 <= pending_cfg4[c];
-        copy5 <= pending_cfg5[c];
-        copy6 <= pending_cfg6[c];
+        copy0 <= staged_cfg0[c];
+        copy1 <= staged_cfg1[c];
+        copy2 <= staged_cfg2[c];
+        copy3 <= staged_cfg3[c];
+        copy4 <= staged_cfg4[c];
+        copy5 <= staged_cfg5[c];
+        copy6 <= staged_cfg6[c];
       end
     end
 

@@ -18,7 +18,10 @@ module nce_pass_ctrl (
   output logic        est_pop,
   output logic        est_forward,
 
-  // estimate beats taken at the pins
+  // beats taken at the pins
+  input  logic        pin_grid_take,
+  input  logic        pin_grid_first,
+  input  logic [1:0]  pin_grid_ctx,
   input  logic        pin_est_take,
   input  logic        pin_est_port,
   input  logic        pin_est_last,
@@ -32,7 +35,9 @@ module nce_pass_ctrl (
   input  logic [3:0]  ctx_on,
   input  logic [3:0]  ctx_source,
   input  logic [3:0]  drain_busy,
-  input  logic [3:0]  commit,
+  input  logic [3:0]  staged_commit,
+  output logic [3:0]  stage_hold,
+  output logic [3:0]  commit_take,
   output logic        activate,
   output logic [1:0]  activate_ctx,
   output logic        activate_commit,
@@ -53,6 +58,9 @@ module nce_pass_ctrl (
   logic [13:0] pilot_symbol;
   logic [1:0] estimate_state;
   logic [13:0] estimate_symbol;
+  logic [3:0] first_taken;
+  logic [3:0] activate_done;
+  logic [3:0][1:0] staged_beats;
   logic activated;
   logic [2:0] activate_wait;
   logic [3:0][3:0] grid_credits;
@@ -111,7 +119,7 @@ module nce_pass_ctrl (
 
   assign activate = grid_valid && grid_first && !activated && !closing[grid_ctx] && !drain_busy[grid_ctx] && (grid_kind || grid_pilot_ok);
   assign activate_ctx = grid_ctx;
-  assign activate_commit = commit[grid_ctx];
+  assign activate_commit = staged_commit[grid_ctx];
 
   assign grid_hold = grid_first && !(activated && (activate_wait == 3'd0));
   assign grid_inactive = !ctx_on[grid_ctx];
@@ -147,6 +155,26 @@ module nce_pass_ctrl (
   assign est_pop = (est_valid && est_inactive) || est_discard || est_forward;
   assign error_order = est_discard;
   assign error_inactive = grid_discard || (est_valid && est_inactive);
+
+  // slot-first beats taken at the pins
+  // a second slot-first beat of a context taken while its staged copy is
+  // still held shares that copy, so COMMIT is taken once
+  for (genvar c = 0; c < 4; c++) begin : g_stage
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        first_taken[c] <= 1'b0;
+        activate_done[c] <= 1'b0;
+        staged_beats[c] <= '0;
+      end else begin
+        first_taken[c] <= pin_grid_take && pin_grid_first && (pin_grid_ctx == 2'(c));
+        activate_done[c] <= activate && (grid_ctx == 2'(c));
+        staged_beats[c] <= staged_beats[c] + 2'(first_taken[c]) - 2'(activate_done[c]);
+      end
+    end
+
+    assign stage_hold[c] = first_taken[c] || (staged_beats[c] != 2'd0);
+    assign commit_take[c] = first_taken[c] && (staged_beats[c] == 2'd0) && staged_commit[c];
+  end
 
   // slot-first activation
   always_ff @(posedge clk) begin

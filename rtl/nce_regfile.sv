@@ -47,7 +47,8 @@ module nce_regfile (
   output logic [3:0][25:0] pending_cfg4,
   output logic [3:0][25:0] pending_cfg5,
   output logic [3:0][13:0] pending_cfg6,
-  output logic [3:0]       commit
+  output logic [3:0]       commit,
+  output logic [3:0]       pending_write
 );
 
   localparam logic [31:0] IDENTITY = 32'h4E43_4501;
@@ -166,6 +167,7 @@ module nce_regfile (
     logic selected;
 
     assign selected = write_context && (write_ctx == 2'(c));
+    assign pending_write[c] = write_now && selected;
     assign current[0] = {14'd0, pending_cfg0[c]};
     assign current[1] = {5'd0, pending_cfg1[c]};
     assign current[2] = {16'd0, pending_cfg2[c]};

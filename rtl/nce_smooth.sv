@@ -92,9 +92,8 @@ module nce_smooth (
   assign produce = (step != 9'd0);
   assign issue = active && (reserved < 3'(DEPTH));
 
-  // the flush step can wait for room in the output buffer, and ctx and
-  // w_side serve its bundle until the weight stage. Holding reading until
-  // then keeps the next output's start away from both.
+  // the flush step may still wait for room in the output buffer, and its
+  // bundle reads ctx and w_side up to the weight stage
   assign reading = active || valid0 || valid1 || valid2 || valid3;
 
   always_ff @(posedge clk) begin

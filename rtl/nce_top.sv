@@ -120,6 +120,10 @@ module nce_top (
   logic [3:0][25:0] pending_cfg5;
   logic [3:0][13:0] pending_cfg6;
   logic [3:0] commit;
+  logic [3:0] pending_write;
+  logic [3:0] staged_commit;
+  logic [3:0] stage_hold;
+  logic [3:0] commit_take;
   logic activate;
   logic [1:0] activate_ctx;
   logic activate_commit;
@@ -260,6 +264,9 @@ module nce_top (
     .est_port        (est_head[0]),
     .est_pop         (est_pop),
     .est_forward     (est_forward),
+    .pin_grid_take   (grid_valid && grid_ready),
+    .pin_grid_first  (grid_index[2]),
+    .pin_grid_ctx    (grid_index[25:24]),
     .pin_est_take    (est_valid && est_ready),
     .pin_est_port    (est_port),
     .pin_est_last    (est_index[1]),
@@ -269,7 +276,9 @@ module nce_top (
     .ctx_on          (ctx_on),
     .ctx_source      (ctx_source),
     .drain_busy      (drain_busy),
-    .commit          (commit),
+    .staged_commit   (staged_commit),
+    .stage_hold      (stage_hold),
+    .commit_take     (commit_take),
     .activate        (activate),
     .activate_ctx    (activate_ctx),
     .activate_commit (activate_commit),
@@ -604,6 +613,8 @@ module nce_top (
     .activate           (activate),
     .activate_ctx       (activate_ctx),
     .activate_commit    (activate_commit),
+    .stage_hold         (stage_hold),
+    .staged_commit      (staged_commit),
     .pending_cfg0       (pending_cfg0),
     .pending_cfg1       (pending_cfg1),
     .pending_cfg2       (pending_cfg2),
@@ -611,6 +622,8 @@ module nce_top (
     .pending_cfg4       (pending_cfg4),
     .pending_cfg5       (pending_cfg5),
     .pending_cfg6       (pending_cfg6),
+    .commit             (commit),
+    .pending_write      (pending_write),
     .ctx_on             (ctx_on),
     .ctx_source         (ctx_source),
     .cfg_system         (cfg_system),
@@ -746,7 +759,7 @@ module nce_top (
     nce_cdc_event u_commit_taken (
       .source_clk     (clk),
       .source_reset_n (clk_reset_n),
-      .source_event   (activate && activate_commit && (activate_ctx == 2'(c))),
+      .source_event   (commit_take[c]),
       .target_clk     (aclk),
       .target_reset_n (aclk_reset_n),
       .target_event   (commit_taken[c])
@@ -818,7 +831,8 @@ module nce_top (
     .pending_cfg4   (pending_cfg4),
     .pending_cfg5   (pending_cfg5),
     .pending_cfg6   (pending_cfg6),
-    .commit         (commit)
+    .commit         (commit),
+    .pending_write  (pending_write)
   );
 
 endmodule
