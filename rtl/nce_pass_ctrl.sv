@@ -78,6 +78,7 @@ module nce_pass_ctrl (
   logic grid_hold;
   logic grid_inactive;
   logic grid_pilot_ok;
+  logic grid_ctx_pilot;
   logic grid_discard;
 
   logic [1:0] est_ctx;
@@ -117,7 +118,10 @@ module nce_pass_ctrl (
   assign grid_last = grid_index[1];
   assign grid_eos = grid_index[0];
 
-  assign activate = grid_valid && grid_first && !activated && !closing[grid_ctx] && !drain_busy[grid_ctx] && (grid_kind || grid_pilot_ok);
+  // a data-free slot-first beat waits while pbuf holds a symbol of its
+  // context, which keeps it behind a residual slot's last estimate passes
+  assign grid_ctx_pilot = (pilot_state != FREE) && (pilot_symbol[13:12] == grid_ctx);
+  assign activate = grid_valid && grid_first && !activated && !closing[grid_ctx] && !drain_busy[grid_ctx] && (grid_kind ? !grid_ctx_pilot : grid_pilot_ok);
   assign activate_ctx = grid_ctx;
   assign activate_commit = staged_commit[grid_ctx];
 
