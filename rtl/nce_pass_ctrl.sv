@@ -80,6 +80,7 @@ module nce_pass_ctrl (
   logic grid_pilot_ok;
   logic grid_ctx_pilot;
   logic grid_discard;
+  logic pilot_void;
 
   logic [1:0] est_ctx;
   logic [13:0] est_symbol;
@@ -128,7 +129,12 @@ module nce_pass_ctrl (
   assign grid_hold = grid_first && !(activated && (activate_wait == 3'd0));
   assign grid_inactive = !ctx_on[grid_ctx];
   assign grid_pilot_ok = (pilot_state == FREE) || ((pilot_state == FILL) && (pilot_symbol == grid_symbol));
-  assign grid_discard = grid_valid && !grid_hold && grid_inactive;
+
+  // the last beat of a pilot pass of an inactive context waits for pbuf
+  // FREE and leaves pbuf FULL with its symbol, so that the symbol's port-B
+  // pass frees it and no later slot-first beat of the context gets ahead
+  assign grid_discard = grid_valid && !grid_hold && grid_inactive && (grid_kind || !grid_last || (pilot_state == FREE));
+  assign pilot_void = grid_discard && !grid_kind && grid_last;
   assign grid_forward = grid_valid && !grid_hold && !grid_inactive && grid_credit_ok && (grid_kind || grid_pilot_ok);
   assign grid_pop = grid_discard || grid_forward;
 
@@ -138,8 +144,10 @@ module nce_pass_ctrl (
   assign est_last = est_index[1];
   assign est_eos = est_index[0];
 
-  // a port-A beat may lead the slot's activation, so it is taken in any state
-  assign est_inactive = est_port && !ctx_on[est_ctx];
+  // a port-A beat may lead the slot's activation, so it is taken in any
+  // state. A port-B beat of an inactive context waits for pbuf FULL like
+  // any other, and its last beat frees both trackers.
+  assign est_inactive = est_port && !ctx_on[est_ctx] && (pilot_state == FULL);
   assign est_estimate_match = (estimate_state == FULL) && (estimate_symbol == est_symbol);
   assign est_pilot_match = (pilot_symbol == est_symbol);
   assign est_second_go = (pilot_state == FULL) && est_pilot_match && !pilot_watch_busy;
@@ -154,7 +162,7 @@ module nce_pass_ctrl (
 
   assign est_forward = est_valid && !est_inactive && !est_order && est_credit_ok && (!est_port || est_second_go);
   assign est_discard = est_valid && !est_inactive && est_order;
-  assign est_release = (est_forward || est_discard) && est_port && est_last;
+  assign est_release = (est_forward || est_discard || (est_valid && est_inactive)) && est_port && est_last;
   assign est_slot_end = est_forward && est_port && est_last && est_eos && !ctx_source[est_ctx];
   assign est_pop = (est_valid && est_inactive) || est_discard || est_forward;
   assign error_order = est_discard;
@@ -224,7 +232,7 @@ module nce_pass_ctrl (
       estimate_state <= FREE;
       estimate_symbol <= '0;
     end else begin
-      if (grid_forward && !grid_kind) begin
+      if ((grid_forward && !grid_kind) || pilot_void) begin
         pilot_state <= grid_last ? FULL : FILL;
         pilot_symbol <= grid_symbol;
       end else if (est_release) begin
