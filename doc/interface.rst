@@ -491,9 +491,11 @@ Side effects
 ~~~~~~~~~~~~
 
 * A write to any CFG register of context c clears COMMIT[c].
-* When the first beat of context c's slot is taken into the spine and
-  COMMIT[c] is 1, the pending copy becomes the active copy and COMMIT[c] is
-  cleared at the next aclk edge. With COMMIT[c] at 0 the active copy is kept.
+* When the first beat of context c's slot is taken at the pins and
+  COMMIT[c] is 1, the pending copy as it stood before that clk edge becomes
+  c's next active copy and COMMIT[c] is cleared. It replaces the active copy
+  once the beat has waited for c's previous slot as described under
+  "Requests that meet". With COMMIT[c] at 0 the active copy is kept.
 * aresetn clears every pending copy, every COMMIT bit and ERROR, and nothing
   else.
 * rst_n clears the active copies, which turns every context off, and clears
@@ -527,14 +529,17 @@ Requests that meet
      - served one at a time, order free. A read of the register being
        written returns the old or the new value.
    * - activation of context c and an AXI write to c's registers
-     - The activation uses the pending copy and COMMIT[c] as they stood before
-       the clk edge at which the first beat is taken, and clears COMMIT[c] at
-       the next aclk edge. A write of 1 to COMMIT[c] that lands on that aclk
-       edge or on the aclk edge before it is not lost. COMMIT[c] stays 1, and
-       the next slot's first beat activates the pending copy again, which
-       changes nothing if the write was already part of this activation. A
-       CFG write that lands at or after the activation edge is not part of
-       the activation and leaves COMMIT[c] at 0.
+     - The activation edge is the clk edge at which the slot's first beat is
+       taken at the pins. The activation uses the pending copy and COMMIT[c]
+       as they stood before that edge. With COMMIT[c] at 1 it clears
+       COMMIT[c] on the second aclk edge after the clk edge that follows the
+       activation edge. A write of 1 to COMMIT[c] that lands on that clearing
+       edge is not lost. COMMIT[c] stays 1, and the next slot's first beat
+       activates the pending copy again, which changes nothing if no CFG
+       write has landed since the activation edge. A write of 1 that lands at
+       or after the activation edge and before the clearing edge reads back
+       0. A CFG write that lands at or after the activation edge is not part
+       of the activation and leaves COMMIT[c] at 0.
    * - an error event and a W1C write of the same ERROR bit on one aclk edge
      - the bit is set, the event is not lost
    * - a read of STATUS or UNUSABLE while the clk domain is in reset
@@ -637,11 +642,11 @@ Signals between clk and aclk
    * - pending copies CFG0 to CFG6 of each context
      - aclk to clk
      - level
-     - read at activation
+     - read at the take of a slot's first beat
    * - COMMIT[3:0]
      - aclk to clk
      - level
-     - read at activation
+     - read at the take of a slot's first beat
    * - COMMIT taken, one per context
      - clk to aclk
      - event

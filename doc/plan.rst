@@ -114,14 +114,22 @@ bundle store and the reorder buffer. Every index field on the grid, estimate
 and covariance buses carries the context number.
 
 Software writes a pending copy in the aclk domain and sets the context's
-COMMIT bit. When the first beat of the context's next slot (``first`` set) is
-taken into the spine, the pending copy becomes the active copy in the clk
-domain if COMMIT is set, and COMMIT is cleared. Otherwise the active copy is
-kept. A slot therefore does not run with a half-written context. The first beat
-is forwarded to the partitions no earlier than four cycles after the
-activation, which lets the partitions register the new settings first. A
-drain and its output use a drain copy latched when the drain starts, and a
-later activation does not disturb them.
+COMMIT bit. The clk domain keeps a staged copy of each context's pending copy
+and COMMIT, one clk edge behind them. When the first beat of the context's
+next slot (``first`` set) is taken at the pins, the staged copy is held, so it
+keeps the values from before that edge, and COMMIT is cleared if the staged
+COMMIT is set. The beat then waits at the head of the pin FIFO until the
+context's previous slot no longer needs the active copy (see the forwarding
+rules). Its activation loads the staged copy into the active copy in the clk
+domain if the staged COMMIT is set, and releases the staged copy. Otherwise
+the active copy is kept. A slot therefore does not run with a half-written
+context, and writes that land at or after the take wait for a later slot. A
+second slot-first beat of the context taken while the staged copy is held,
+which only passes shorter than six beats can give, shares that copy and its
+COMMIT. The first beat is forwarded to the partitions no earlier than four
+cycles after the activation, which lets the partitions register the new
+settings first. A drain and its output use a drain copy latched when the
+drain starts, and a later activation does not disturb them.
 
 A context accumulates either residuals or data-free elements, not both. A
 bundle's sum is then of one kind, and N counts the elements of that kind.
