@@ -563,7 +563,9 @@ Requests that meet
    * - a slot-first beat of context c and c's previous slot not yet read out
      - the beat is held from the forwarding of the last beat of c's ``eos``
        pass until every partition has read out c's bundles, and the grid bus
-       stops behind it. The new slot cannot overwrite undrained sums.
+       stops behind it. The new slot cannot overwrite undrained sums. The beat
+       also waits while ``pbuf`` holds a symbol of c, so that the last
+       estimate passes of c's previous slot run with that slot's settings.
    * - an estimate pass in a different symbol order than the grid
      - the mismatching beats are discarded with ORDER. A port-A beat is
        discarded while ``ebuf`` is FULL. A port-B beat waits while ``pbuf`` is

@@ -200,7 +200,9 @@ discard is taken from the bus and not forwarded.
      - waits while ``pbuf`` is FREE or FILL. Once ``pbuf`` is FULL, the beat
        is discarded with an ORDER error unless both trackers hold X.
    * - slot-first grid beat of context c
-     - after the hold below ends, activation, then at least four cycles later
+     - after the hold below ends and while ``pbuf`` holds no symbol of c (a
+       pilot beat also needs ``pbuf`` FREE), activation with the copy staged
+       at its take, then at least four cycles later
      - held
 
 On the last beat of a port-B pass, forwarded or discarded, ``ebuf`` becomes
