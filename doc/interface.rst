@@ -290,9 +290,10 @@ An estimate pass of 414 beats is accepted within 416 cycles, from its first
 to its last accepted beat, when ``est_valid`` stays high and the pass's
 ordering conditions hold at its first beat. The testbench reports the figure
 as ``FIGURE pass_cycles N``. To keep a port-B pass unbroken, ``est_ready``
-stays low after the last beat of a port-A pass has been taken until the
-pilot buffer holds that symbol and every partition has written its last grid
-beat. The port-B pass then flows at one beat per cycle. A beat taken at the south pins reaches the input
+stays low after the last beat of a port-A pass has been taken until ``pbuf``
+is FULL, with that symbol or another, and every partition has written the
+last grid beat forwarded to it. A pilot-symbol grid pass of an inactive
+context fills ``pbuf`` too. The port-B pass then flows at one beat per cycle. A beat taken at the south pins reaches the input
 register of the farthest partition four cycles later, counting the pin
 register.
 
@@ -574,8 +575,16 @@ Requests that meet
        pass frees both buffers, which drops the grid pass held there. Nothing
        deadlocks, and processing resumes in step once both buses carry the
        same sequence of symbols again.
-   * - a grid beat or a port-B beat of a context whose active ``n_rb`` is 0
-     - taken and discarded with INACTIVE, the buffer trackers do not change
+   * - a grid beat of a context whose active ``n_rb`` is 0
+     - taken and discarded with INACTIVE. The last beat of a pilot-symbol pass
+       waits while ``pbuf`` is not FREE and then leaves ``pbuf`` FULL with its
+       symbol, and the other beats leave the buffer trackers unchanged.
+   * - a port-B beat of a context whose active ``n_rb`` is 0
+     - waits while ``pbuf`` is not FULL, like every port-B beat, and is then
+       discarded with INACTIVE. The last beat frees both buffer trackers. A
+       symbol sent while its context is off is lost with INACTIVE alone, the
+       context's next slot-first beat waits behind it, and the buses stay in
+       step.
    * - a port-A beat of a context whose active ``n_rb`` is 0
      - forwarded under the usual rules. The estimator may lead the grid on a
        slot's first symbol, before the slot-first grid beat has activated the

@@ -178,10 +178,16 @@ discard is taken from the bus and not forwarded.
    * - Beat
      - Forwarded when
      - Otherwise
-   * - grid beat or port-B beat of a context whose active ``n_rb`` is 0,
-       checked after the activation step (port-A beats are not checked)
+   * - grid beat of a context whose active ``n_rb`` is 0, checked after the
+       activation step
      - never
-     - discarded, INACTIVE error, trackers unchanged
+     - discarded, INACTIVE error. The last beat of a pilot pass waits while
+       ``pbuf`` is not FREE and makes ``pbuf`` FULL with its symbol. Other
+       beats leave the trackers unchanged.
+   * - est port-B beat of a context whose active ``n_rb`` is 0 (port-A beats
+       are not checked)
+     - never
+     - waits while ``pbuf`` is not FULL, then discarded, INACTIVE error
    * - grid pilot beat of X
      - ``pbuf`` FREE, or FILL with X. ``pbuf`` becomes FILL X, and FULL X on
        the ``last`` beat.
