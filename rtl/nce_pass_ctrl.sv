@@ -58,7 +58,8 @@ module nce_pass_ctrl (
   logic [13:0] pilot_symbol;
   logic [1:0] estimate_state;
   logic [13:0] estimate_symbol;
-  logic [3:0] first_taken;
+  logic first_taken;
+  logic [1:0] first_taken_ctx;
   logic [3:0] activate_done;
   logic [3:0][1:0] staged_beats;
   logic activated;
@@ -169,23 +170,35 @@ module nce_pass_ctrl (
   assign error_inactive = grid_discard || (est_valid && est_inactive);
 
   // slot-first beats taken at the pins
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      first_taken <= 1'b0;
+      first_taken_ctx <= '0;
+    end else begin
+      first_taken <= pin_grid_take && pin_grid_first;
+      first_taken_ctx <= pin_grid_ctx;
+    end
+  end
+
   // a second slot-first beat of a context taken while its staged copy is
   // still held shares that copy, so COMMIT is taken once
   for (genvar c = 0; c < 4; c++) begin : g_stage
+    logic taken;
+
+    assign taken = first_taken && (first_taken_ctx == 2'(c));
+
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        first_taken[c] <= 1'b0;
         activate_done[c] <= 1'b0;
         staged_beats[c] <= '0;
       end else begin
-        first_taken[c] <= pin_grid_take && pin_grid_first && (pin_grid_ctx == 2'(c));
         activate_done[c] <= activate && (grid_ctx == 2'(c));
-        staged_beats[c] <= staged_beats[c] + 2'(first_taken[c]) - 2'(activate_done[c]);
+        staged_beats[c] <= staged_beats[c] + 2'(taken) - 2'(activate_done[c]);
       end
     end
 
-    assign stage_hold[c] = first_taken[c] || (staged_beats[c] != 2'd0);
-    assign commit_take[c] = first_taken[c] && (staged_beats[c] == 2'd0) && staged_commit[c];
+    assign stage_hold[c] = taken || (staged_beats[c] != 2'd0);
+    assign commit_take[c] = taken && (staged_beats[c] == 2'd0) && staged_commit[c];
   end
 
   // slot-first activation
