@@ -295,9 +295,10 @@ in a partition for a drain, a data-free stream or the sequence generator, and
 the pass's
 ordering conditions hold at its first beat. The testbench reports the figure
 as ``FIGURE pass_cycles N``. To keep a port-B pass unbroken, ``est_ready``
-stays low after the last beat of a port-A pass has been taken until the
-pilot buffer holds that symbol and every partition has written its last grid
-beat. The port-B pass then flows at one beat per cycle. A beat taken at the south pins reaches the input
+stays low after the last beat of a port-A pass has been taken until ``pbuf``
+is FULL, with that symbol or another, and every partition has written the
+last grid beat forwarded to it. A pilot-symbol grid pass of an inactive
+context fills ``pbuf`` too. The port-B pass then flows at one beat per cycle. A beat taken at the south pins reaches the input
 register of the farthest partition four cycles later, counting the pin
 register.
 
@@ -509,9 +510,11 @@ Side effects
 ~~~~~~~~~~~~
 
 * A write to any CFG register of context c clears COMMIT[c].
-* When the first beat of context c's slot is taken into the spine and
-  COMMIT[c] is 1, the pending copy becomes the active copy and COMMIT[c] is
-  cleared at the next aclk edge. With COMMIT[c] at 0 the active copy is kept.
+* When the first beat of context c's slot is taken at the pins and
+  COMMIT[c] is 1, the pending copy as it stood before that clk edge becomes
+  c's next active copy and COMMIT[c] is cleared. It replaces the active copy
+  once the beat has waited for c's previous slot as described under
+  "Requests that meet". With COMMIT[c] at 0 the active copy is kept.
 * aresetn clears every pending copy, every COMMIT bit and ERROR, and nothing
   else.
 * rst_n clears the active copies, which turns every context off, and clears
@@ -545,14 +548,17 @@ Requests that meet
      - served one at a time, order free. A read of the register being
        written returns the old or the new value.
    * - activation of context c and an AXI write to c's registers
-     - The activation uses the pending copy and COMMIT[c] as they stood before
-       the clk edge at which the first beat is taken, and clears COMMIT[c] at
-       the next aclk edge. A write of 1 to COMMIT[c] that lands on that aclk
-       edge or on the aclk edge before it is not lost. COMMIT[c] stays 1, and
-       the next slot's first beat activates the pending copy again, which
-       changes nothing if the write was already part of this activation. A
-       CFG write that lands at or after the activation edge is not part of
-       the activation and leaves COMMIT[c] at 0.
+     - The activation edge is the clk edge at which the slot's first beat is
+       taken at the pins. The activation uses the pending copy and COMMIT[c]
+       as they stood before that edge. With COMMIT[c] at 1 it clears
+       COMMIT[c] on the second aclk edge after the clk edge that follows the
+       activation edge. A write of 1 to COMMIT[c] that lands on that clearing
+       edge is not lost. COMMIT[c] stays 1, and the next slot's first beat
+       activates the pending copy again, which changes nothing if no CFG
+       write has landed since the activation edge. A write of 1 that lands at
+       or after the activation edge and before the clearing edge reads back
+       0. A CFG write that lands at or after the activation edge is not part
+       of the activation and leaves COMMIT[c] at 0.
    * - an error event and a W1C write of the same ERROR bit on one aclk edge
      - the bit is set, the event is not lost
    * - a read of STATUS or UNUSABLE while the clk domain is in reset
@@ -576,7 +582,9 @@ Requests that meet
    * - a slot-first beat of context c and c's previous slot not yet read out
      - the beat is held from the forwarding of the last beat of c's ``eos``
        pass until every partition has read out c's bundles, and the grid bus
-       stops behind it. The new slot cannot overwrite undrained sums.
+       stops behind it. The new slot cannot overwrite undrained sums. The beat
+       also waits while ``pbuf`` holds a symbol of c, so that the last
+       estimate passes of c's previous slot run with that slot's settings.
    * - an estimate pass in a different symbol order than the grid
      - the mismatching beats are discarded with ORDER. A port-A beat is
        discarded while ``ebuf`` is FULL. A port-B beat waits while ``pbuf`` is
@@ -585,8 +593,16 @@ Requests that meet
        pass frees both buffers, which drops the grid pass held there. Nothing
        deadlocks, and processing resumes in step once both buses carry the
        same sequence of symbols again.
-   * - a grid beat or a port-B beat of a context whose active ``n_rb`` is 0
-     - taken and discarded with INACTIVE, the buffer trackers do not change
+   * - a grid beat of a context whose active ``n_rb`` is 0
+     - taken and discarded with INACTIVE. The last beat of a pilot-symbol pass
+       waits while ``pbuf`` is not FREE and then leaves ``pbuf`` FULL with its
+       symbol, and the other beats leave the buffer trackers unchanged.
+   * - a port-B beat of a context whose active ``n_rb`` is 0
+     - waits while ``pbuf`` is not FULL, like every port-B beat, and is then
+       discarded with INACTIVE. The last beat frees both buffer trackers. A
+       symbol sent while its context is off is lost with INACTIVE alone, the
+       context's next slot-first beat waits behind it, and the buses stay in
+       step.
    * - a port-A beat of a context whose active ``n_rb`` is 0
      - forwarded under the usual rules. The estimator may lead the grid on a
        slot's first symbol, before the slot-first grid beat has activated the
@@ -655,11 +671,11 @@ Signals between clk and aclk
    * - pending copies CFG0 to CFG6 of each context
      - aclk to clk
      - level
-     - read at activation
+     - read at the take of a slot's first beat
    * - COMMIT[3:0]
      - aclk to clk
      - level
-     - read at activation
+     - read at the take of a slot's first beat
    * - COMMIT taken, one per context
      - clk to aclk
      - event

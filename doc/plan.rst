@@ -114,14 +114,22 @@ bundle store and the reorder buffer. Every index field on the grid, estimate
 and covariance buses carries the context number.
 
 Software writes a pending copy in the aclk domain and sets the context's
-COMMIT bit. When the first beat of the context's next slot (``first`` set) is
-taken into the spine, the pending copy becomes the active copy in the clk
-domain if COMMIT is set, and COMMIT is cleared. Otherwise the active copy is
-kept. A slot therefore does not run with a half-written context. The first beat
-is forwarded to the partitions no earlier than four cycles after the
-activation, which lets the partitions register the new settings first. A
-drain and its output use a drain copy latched when the drain starts, and a
-later activation does not disturb them.
+COMMIT bit. The clk domain keeps a staged copy of each context's pending copy
+and COMMIT, one clk edge behind them. When the first beat of the context's
+next slot (``first`` set) is taken at the pins, the staged copy is held, so it
+keeps the values from before that edge, and COMMIT is cleared if the staged
+COMMIT is set. The beat then waits at the head of the pin FIFO until the
+context's previous slot no longer needs the active copy (see the forwarding
+rules). Its activation loads the staged copy into the active copy in the clk
+domain if the staged COMMIT is set, and releases the staged copy. Otherwise
+the active copy is kept. A slot therefore does not run with a half-written
+context, and writes that land at or after the take wait for a later slot. A
+second slot-first beat of the context taken while the staged copy is held,
+which only passes shorter than six beats can give, shares that copy and its
+COMMIT. The first beat is forwarded to the partitions no earlier than four
+cycles after the activation, which lets the partitions register the new
+settings first. A drain and its output use a drain copy latched when the
+drain starts, and a later activation does not disturb them.
 
 A context accumulates either residuals or data-free elements, not both. A
 bundle's sum is then of one kind, and N counts the elements of that kind.
@@ -170,10 +178,16 @@ discard is taken from the bus and not forwarded.
    * - Beat
      - Forwarded when
      - Otherwise
-   * - grid beat or port-B beat of a context whose active ``n_rb`` is 0,
-       checked after the activation step (port-A beats are not checked)
+   * - grid beat of a context whose active ``n_rb`` is 0, checked after the
+       activation step
      - never
-     - discarded, INACTIVE error, trackers unchanged
+     - discarded, INACTIVE error. The last beat of a pilot pass waits while
+       ``pbuf`` is not FREE and makes ``pbuf`` FULL with its symbol. Other
+       beats leave the trackers unchanged.
+   * - est port-B beat of a context whose active ``n_rb`` is 0 (port-A beats
+       are not checked)
+     - never
+     - waits while ``pbuf`` is not FULL, then discarded, INACTIVE error
    * - grid pilot beat of X
      - ``pbuf`` FREE, or FILL with X. ``pbuf`` becomes FILL X, and FULL X on
        the ``last`` beat.
@@ -192,7 +206,9 @@ discard is taken from the bus and not forwarded.
      - waits while ``pbuf`` is FREE or FILL. Once ``pbuf`` is FULL, the beat
        is discarded with an ORDER error unless both trackers hold X.
    * - slot-first grid beat of context c
-     - after the hold below ends, activation, then at least four cycles later
+     - after the hold below ends and while ``pbuf`` holds no symbol of c (a
+       pilot beat also needs ``pbuf`` FREE), activation with the copy staged
+       at its take, then at least four cycles later
      - held
 
 On the last beat of a port-B pass, forwarded or discarded, ``ebuf`` becomes

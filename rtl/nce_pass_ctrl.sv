@@ -18,7 +18,10 @@ module nce_pass_ctrl (
   output logic        est_pop,
   output logic        est_forward,
 
-  // estimate beats taken at the pins
+  // beats taken at the pins
+  input  logic        pin_grid_take,
+  input  logic        pin_grid_first,
+  input  logic [1:0]  pin_grid_ctx,
   input  logic        pin_est_take,
   input  logic        pin_est_port,
   input  logic        pin_est_last,
@@ -32,7 +35,9 @@ module nce_pass_ctrl (
   input  logic [3:0]  ctx_on,
   input  logic [3:0]  ctx_source,
   input  logic [3:0]  drain_busy,
-  input  logic [3:0]  commit,
+  input  logic [3:0]  staged_commit,
+  output logic [3:0]  stage_hold,
+  output logic [3:0]  commit_take,
   output logic        activate,
   output logic [1:0]  activate_ctx,
   output logic        activate_commit,
@@ -53,6 +58,10 @@ module nce_pass_ctrl (
   logic [13:0] pilot_symbol;
   logic [1:0] estimate_state;
   logic [13:0] estimate_symbol;
+  logic first_taken;
+  logic [1:0] first_taken_ctx;
+  logic [3:0] activate_done;
+  logic [3:0][1:0] staged_beats;
   logic activated;
   logic [2:0] activate_wait;
   logic [3:0][3:0] grid_credits;
@@ -70,7 +79,9 @@ module nce_pass_ctrl (
   logic grid_hold;
   logic grid_inactive;
   logic grid_pilot_ok;
+  logic grid_ctx_pilot;
   logic grid_discard;
+  logic pilot_void;
 
   logic [1:0] est_ctx;
   logic [13:0] est_symbol;
@@ -109,14 +120,22 @@ module nce_pass_ctrl (
   assign grid_last = grid_index[1];
   assign grid_eos = grid_index[0];
 
-  assign activate = grid_valid && grid_first && !activated && !closing[grid_ctx] && !drain_busy[grid_ctx] && (grid_kind || grid_pilot_ok);
+  // a data-free slot-first beat waits while pbuf holds a symbol of its
+  // context, which keeps it behind a residual slot's last estimate passes
+  assign grid_ctx_pilot = (pilot_state != FREE) && (pilot_symbol[13:12] == grid_ctx);
+  assign activate = grid_valid && grid_first && !activated && !closing[grid_ctx] && !drain_busy[grid_ctx] && (grid_kind ? !grid_ctx_pilot : grid_pilot_ok);
   assign activate_ctx = grid_ctx;
-  assign activate_commit = commit[grid_ctx];
+  assign activate_commit = staged_commit[grid_ctx];
 
   assign grid_hold = grid_first && !(activated && (activate_wait == 3'd0));
   assign grid_inactive = !ctx_on[grid_ctx];
   assign grid_pilot_ok = (pilot_state == FREE) || ((pilot_state == FILL) && (pilot_symbol == grid_symbol));
-  assign grid_discard = grid_valid && !grid_hold && grid_inactive;
+
+  // the last beat of a pilot pass of an inactive context waits for pbuf
+  // FREE and leaves pbuf FULL with its symbol, so that the symbol's port-B
+  // pass frees it and no later slot-first beat of the context gets ahead
+  assign grid_discard = grid_valid && !grid_hold && grid_inactive && (grid_kind || !grid_last || (pilot_state == FREE));
+  assign pilot_void = grid_discard && !grid_kind && grid_last;
   assign grid_forward = grid_valid && !grid_hold && !grid_inactive && grid_credit_ok && (grid_kind || grid_pilot_ok);
   assign grid_pop = grid_discard || grid_forward;
 
@@ -126,8 +145,10 @@ module nce_pass_ctrl (
   assign est_last = est_index[1];
   assign est_eos = est_index[0];
 
-  // a port-A beat may lead the slot's activation, so it is taken in any state
-  assign est_inactive = est_port && !ctx_on[est_ctx];
+  // a port-A beat may lead the slot's activation, so it is taken in any
+  // state. A port-B beat of an inactive context waits for pbuf FULL like
+  // any other, and its last beat frees both trackers.
+  assign est_inactive = est_port && !ctx_on[est_ctx] && (pilot_state == FULL);
   assign est_estimate_match = (estimate_state == FULL) && (estimate_symbol == est_symbol);
   assign est_pilot_match = (pilot_symbol == est_symbol);
   assign est_second_go = (pilot_state == FULL) && est_pilot_match && !pilot_watch_busy;
@@ -142,11 +163,43 @@ module nce_pass_ctrl (
 
   assign est_forward = est_valid && !est_inactive && !est_order && est_credit_ok && (!est_port || est_second_go);
   assign est_discard = est_valid && !est_inactive && est_order;
-  assign est_release = (est_forward || est_discard) && est_port && est_last;
+  assign est_release = (est_forward || est_discard || (est_valid && est_inactive)) && est_port && est_last;
   assign est_slot_end = est_forward && est_port && est_last && est_eos && !ctx_source[est_ctx];
   assign est_pop = (est_valid && est_inactive) || est_discard || est_forward;
   assign error_order = est_discard;
   assign error_inactive = grid_discard || (est_valid && est_inactive);
+
+  // slot-first beats taken at the pins
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      first_taken <= 1'b0;
+      first_taken_ctx <= '0;
+    end else begin
+      first_taken <= pin_grid_take && pin_grid_first;
+      first_taken_ctx <= pin_grid_ctx;
+    end
+  end
+
+  // a second slot-first beat of a context taken while its staged copy is
+  // still held shares that copy, so COMMIT is taken once
+  for (genvar c = 0; c < 4; c++) begin : g_stage
+    logic taken;
+
+    assign taken = first_taken && (first_taken_ctx == 2'(c));
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        activate_done[c] <= 1'b0;
+        staged_beats[c] <= '0;
+      end else begin
+        activate_done[c] <= activate && (grid_ctx == 2'(c));
+        staged_beats[c] <= staged_beats[c] + 2'(taken) - 2'(activate_done[c]);
+      end
+    end
+
+    assign stage_hold[c] = taken || (staged_beats[c] != 2'd0);
+    assign commit_take[c] = taken && (staged_beats[c] == 2'd0) && staged_commit[c];
+  end
 
   // slot-first activation
   always_ff @(posedge clk) begin
@@ -192,7 +245,7 @@ module nce_pass_ctrl (
       estimate_state <= FREE;
       estimate_symbol <= '0;
     end else begin
-      if (grid_forward && !grid_kind) begin
+      if ((grid_forward && !grid_kind) || pilot_void) begin
         pilot_state <= grid_last ? FULL : FILL;
         pilot_symbol <= grid_symbol;
       end else if (est_release) begin

@@ -91,7 +91,10 @@ module nce_smooth (
   // bundle b leaves with step b+1, so step 0 produces nothing.
   assign produce = (step != 9'd0);
   assign issue = active && (reserved < 3'(DEPTH));
-  assign reading = active && (step < nb);
+
+  // the flush step may still wait for room in the output buffer, and its
+  // bundle reads ctx and w_side up to the weight stage
+  assign reading = active || valid0 || valid1 || valid2 || valid3;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
