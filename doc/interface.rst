@@ -289,18 +289,18 @@ A break of the ordering rule is reported and recovered as described under
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-An estimate pass of B beats is accepted within B + 2 cycles, from its first
-to its last accepted beat, when ``est_valid`` stays high, no port-B beat waits
-in a partition for a drain, a data-free stream or the sequence generator, and
-the pass's
-ordering conditions hold at its first beat. The testbench reports the figure
-as ``FIGURE pass_cycles N``. To keep a port-B pass unbroken, ``est_ready``
-stays low after the last beat of a port-A pass has been taken until ``pbuf``
-is FULL, with that symbol or another, and every partition has written the
-last grid beat forwarded to it. A pilot-symbol grid pass of an inactive
-context fills ``pbuf`` too. The port-B pass then flows at one beat per cycle. A beat taken at the south pins reaches the input
-register of the farthest partition four cycles later, counting the pin
-register.
+An estimate pass of B beats is accepted within B + 2 cycles, from its first to
+its last accepted beat, when ``est_valid`` stays high, no port-B beat waits in
+a partition for a drain, a data-free stream or the sequence generator, and the
+pass's ordering conditions hold at its first beat. The testbench reports the
+figure as ``FIGURE pass_cycles N``. To keep a port-B pass unbroken,
+``est_ready`` stays low after the last beat of a port-A pass has been taken
+until ``pbuf`` is FULL, with that symbol or another, and every partition has
+written the last grid beat forwarded to it. A pilot-symbol grid pass of an
+inactive context fills ``pbuf`` too. The port-B pass then flows at one beat
+per cycle, unless it waits in a partition as described below. A beat taken at
+the south pins reaches the input register of the farthest partition four
+cycles later, counting the pin register.
 
 A port-B beat waits in a partition in three cases, and the wait lengthens its
 pass and any pass behind it:
@@ -577,8 +577,8 @@ Requests that meet
      - the drain holds port-B and data-free beats until it ends. Grid pilot
        beats and port-A beats go on.
    * - drains of two contexts
-     - one at a time, order free. The next drain starts once the output has
-       read the last reorder word of the previous one.
+     - one at a time, order free. The next drain starts once the smoothing
+       of the previous one's last bundle is complete.
    * - a slot-first beat of context c and c's previous slot not yet read out
      - the beat is held from the forwarding of the last beat of c's ``eos``
        pass until every partition has read out c's bundles, and the grid bus
