@@ -227,3 +227,68 @@ and are recorded in the same form.
        registers, and aclk gets a delay chain until the means meet.
      - the top's clock check and flat timing (offsets of up to 45 ps remain
        on extracted wires, listed as open)
+
+The repaired rules of slot activation, pass ordering for inactive contexts
+and the output stage were reviewed again in the same way, from the
+requirements and the two documents alone.
+
+.. list-table:: Findings on the repaired activation and ordering rules
+   :header-rows: 1
+   :widths: 7 37 9 29 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-23
+     - As written, ``pbuf`` stayed FULL with the old symbol from the last
+       port-B beat until the estimate credits were back. With passes back to
+       back at full rate, the next port-B pass then met ``pbuf`` FULL with
+       the previous symbol and was discarded with ORDER.
+     - high
+     - The plan now states the RELEASE state of ``pbuf`` between the last
+       port-B beat and the return of the credits, in which grid pilot beats
+       wait and port-B beats and ``est_ready`` see no FULL buffer. The RTL
+       already had it.
+     - ``workload`` (414 cycles a pass, back to back)
+   * - DR-24
+     - rst_n alone cuts a pass, and the sources go on with the rest of it
+       after the release. The grid and the estimate bus then stay one symbol
+       apart, and once a context is switched on again every symbol is
+       discarded with ORDER.
+     - high
+     - A rule of use: a pass cut by rst_n is not resumed, and both buses
+       start again at the first beat of a pass with the same pilot symbol.
+       The RTL is unchanged.
+     - ``resets`` (both sources restart at a slot after rst_n in mid-pass)
+   * - DR-25
+     - "The last beat of c's ``eos`` pass" could be read as the grid pass of
+       a residual slot, and with the estimates of two slots swapped the next
+       slot-first beat would then be held for ever.
+     - medium
+     - Both documents name the last pass of each source (the last port-B
+       pass with ``eos`` of a residual context) and state that a discarded
+       ``eos`` pass starts no hold, as the RTL does.
+     - ``order_commit`` (swapped ``eos`` passes request no drain); the next
+       slot of the same context after such a pass is not tested
+   * - DR-26
+     - A slot-first beat taken just before rst_n clears COMMIT through the
+       crossing, although the reset drops the beat before its activation.
+     - low
+     - The rst_n row of the interface states it. Software sets COMMIT again
+       after rst_n in any case.
+     - no test
+   * - DR-27
+     - aresetn and the take of a slot-first beat meet, and the documents do
+       not say whether the cleared COMMIT is seen.
+     - low
+     - None needed: the activation uses COMMIT as it stood before the take
+       edge, and aresetn clears it at an aclk edge.
+     - no test
+   * - DR-28
+     - The plan started the next drain when the previous output had read its
+       last word, the interface when its last bundle was smoothed.
+     - low
+     - The plan now gives the interface's point, which the RTL uses.
+     - ``drain_stall``

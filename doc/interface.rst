@@ -279,6 +279,9 @@ Rules of use for the buses
 * A residual context gets pilot-symbol grid beats only, and a data-free
   context gets data-free grid beats and no estimate beats. The outcome of
   other combinations is not defined.
+* A pass cut by rst_n is not resumed. After the release both buses start
+  at the first beat of a pass, and the estimate bus starts with the port-A
+  pass of the first pilot symbol that the grid bus carries.
 * ``first`` is set on beat 0 of the first grid pass of every slot, and
   ``eos`` on every beat of the slot's last pass (the last grid pass of a
   data-free context, the last three passes of a residual one).
@@ -580,15 +583,17 @@ Requests that meet
      - one at a time, order free. The next drain starts once the smoothing
        of the previous one's last bundle is complete.
    * - a slot-first beat of context c and c's previous slot not yet read out
-     - the beat is held from the forwarding of the last beat of c's ``eos``
-       pass until every partition has read out c's bundles, and the grid bus
-       stops behind it. The new slot cannot overwrite undrained sums. The beat
+     - the beat is held from the forwarding of the last beat of c's last
+       pass (the last port-B pass with ``eos`` of a residual context, the
+       last grid pass of a data-free one) until every partition has read out
+       c's bundles, and the grid bus stops behind it. An ``eos`` pass
+       discarded for its order starts no hold. The new slot cannot overwrite undrained sums. The beat
        also waits while ``pbuf`` holds a symbol of c, so that the last
        estimate passes of c's previous slot run with that slot's settings.
    * - an estimate pass in a different symbol order than the grid
      - the mismatching beats are discarded with ORDER. A port-A beat is
        discarded while ``ebuf`` is FULL. A port-B beat waits while ``pbuf`` is
-       FREE or FILL, and is discarded if ``pbuf`` is then FULL with another
+       not FULL, and is discarded if ``pbuf`` is then FULL with another
        symbol or ``ebuf`` does not hold its symbol. The last beat of a port-B
        pass frees both buffers, which drops the grid pass held there. Nothing
        deadlocks, and processing resumes in step once both buses carry the
@@ -638,7 +643,9 @@ domain runs two edges of its own clock after its reset input rises.
        taken before the assertion and not yet processed are discarded. No
        error event is raised by the reset.
      - AXI works throughout. STATUS reads 0x0000_0001 and UNUSABLE 0.
-       Pending copies, COMMIT and ERROR are kept and can be written. After
+       Pending copies, COMMIT and ERROR are kept and can be written, except
+       that a COMMIT[c] whose clear was under way (a slot-first beat of c
+       taken up to two aclk edges before the assertion) is still cleared. After
        the release every context stays off until a slot's first beat finds
        COMMIT set, so software sets COMMIT again for each context it uses.
    * - aresetn alone

@@ -166,7 +166,10 @@ Passes of a symbol and their ordering
 
 The spine keeps two buffer trackers, ``pbuf`` for the pilot buffers and
 ``ebuf`` for the estimate buffers. Each holds a state (FREE, FILL or FULL)
-and a symbol identity X = (context, slot, symbol). A beat at the head of a
+and a symbol identity X = (context, slot, symbol). ``pbuf`` has a fourth
+state, RELEASE, between the last beat of a port-B pass and the return of
+every estimate credit. Grid pilot beats wait while it lasts, and port-B beats
+and ``est_ready`` treat it as not FULL. A beat at the head of a
 bus is forwarded to all four partitions at once, only when every partition
 has a credit for that bus and the rules below allow it. A beat that the rules
 discard is taken from the bus and not forwarded.
@@ -203,7 +206,7 @@ discard is taken from the bus and not forwarded.
      - ``ebuf`` FULL with X and ``pbuf`` FULL with X, and for beat 0 also
        every grid credit returned (every partition has written the last grid
        beat of X)
-     - waits while ``pbuf`` is FREE or FILL. Once ``pbuf`` is FULL, the beat
+     - waits while ``pbuf`` is not FULL. Once ``pbuf`` is FULL, the beat
        is discarded with an ORDER error unless both trackers hold X.
    * - slot-first grid beat of context c
      - after the hold below ends and while ``pbuf`` holds no symbol of c (a
@@ -212,8 +215,8 @@ discard is taken from the bus and not forwarded.
      - held
 
 On the last beat of a port-B pass, forwarded or discarded, ``ebuf`` becomes
-FREE, and ``pbuf`` becomes FREE once every estimate credit has returned (all
-partitions have read the pilot buffer). Freeing both trackers after a
+FREE and ``pbuf`` becomes RELEASE, and ``pbuf`` becomes FREE once every
+estimate credit has returned (all partitions have read the pilot buffer). Freeing both trackers after a
 discarded pass keeps the buses moving after an ordering fault. The price is
 that the grid pass held in ``pbuf`` is dropped with the estimate pass.
 
@@ -243,12 +246,14 @@ by every partition:
   forwarded and every grid credit has returned.
 
 The slot-first grid beat of context c is held from the forwarding of the last
-beat of c's ``eos`` pass until all four partitions have read out c's bundles
-(every ``sts_drain_done`` has arrived). The new slot's first accumulation
-ignores the stored word and would otherwise overwrite sums that have not been
-drained. While the beat is held, the grid bus stops for every context behind
-it. An ``eos`` pass that is discarded for its order requests no drain, and
-the sums of that slot are lost with an ORDER error.
+beat of c's last pass (the last port-B pass with ``eos`` of a residual
+context, the last grid pass of a data-free one) until all four partitions have
+read out c's bundles (every ``sts_drain_done`` has arrived). The new slot's
+first accumulation ignores the stored word and would otherwise overwrite sums
+that have not been drained. While the beat is held, the grid bus stops for
+every context behind it. An ``eos`` pass that is discarded for its order
+starts no hold and requests no drain, and the sums of that slot are lost with
+an ORDER error.
 
 Partition datapath
 ------------------
@@ -472,13 +477,13 @@ Drain
 
 Requests are raised as described in the pass ordering. One drain runs at a
 time, and a drain starts only when the reorder buffer is free, which is when
-the previous output has read its last word. At the start the spine latches a
-drain copy of the context (D, D_last, source, bundle size, NB, reorder base,
-smoothing weights, and each partition's store base, count and reorder
-address) and pulses ``cfg_drain_valid`` to every partition with the fields
-held stable. ``cfg_drain_lastshort`` is set for the partition that holds the
-carrier's last bundle when ``n_rb mod bsize != 0``. A partition with a count
-of 0 reports done at once.
+the smoothing of the previous output's last bundle is complete. At the start
+the spine latches a drain copy of the context (D, D_last, source, bundle size,
+NB, reorder base, smoothing weights, and each partition's store base, count
+and reorder address) and pulses ``cfg_drain_valid`` to every partition with
+the fields held stable. ``cfg_drain_lastshort`` is set for the partition that
+holds the carrier's last bundle when ``n_rb mod bsize != 0``. A partition with
+a count of 0 reports done at once.
 
 The read-out is complete when all four ``sts_drain_done`` pulses have
 arrived. Held slot-first beats may then go. The output phase starts when
