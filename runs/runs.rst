@@ -288,6 +288,26 @@ Area is the standard-cell area without taps, fill and macros.
      - 0
      - 10,849
      - extraction_hold_area
+   * - ``80b3e8c``
+     - partition
+     - signed off, whole run (recording)
+     - +18.1
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0
+     - 10,501
+     - whole_run_80b3e8c
+   * - ``80b3e8c``
+     - top
+     - signed off, whole run (recording)
+     - +3.9
+     - 0
+     - +2.5 (FF)
+     - 0
+     - 0
+     - 11,118
+     - whole_run_80b3e8c, spine_repairs
 
 The rows of ``7bd3aaa``, ``df4a701`` and ``c690772`` come from clean checkouts run as CI runs them
 (``bash .ci/run``); the partition's routed figures of ``df4a701`` and ``c690772`` are the flow's own report on
@@ -300,4 +320,5 @@ from an empty build, and their cell areas are sign-off's. The builds of ``1ceda1
 that led to ``2d00c8f`` were judged with single sign-off checks only (port_buffers_vias). The rows of
 ``830e285`` come from one build in which every layout stage of both levels and the top's synthesis ran (the
 partition's synthesis, whose inputs are unchanged, came from release 1.0's build), judged with sign-off's single checks
-(``--only``); their cell areas are the routed netlists' sums, which equalled sign-off's figure on release 1.0.
+(``--only``); their cell areas are the routed netlists' sums, which equalled sign-off's figure on release 1.0. The rows of ``80b3e8c`` come from one ``make signoff``
+with ``SIGNOFF_ARGS=--record`` from an empty build, and their cell areas are sign-off's.
