@@ -108,7 +108,9 @@ into ``u_est_fifo.out_data[333]`` (+3.8 ps), and its worst hold path the scan li
 
 A second DRC draw of the partition on the same build (``--only drc --seed 3 -j 3``, own output folder,
 beside the top's sign-off) passed: no judged marker on its 76 windows (24,149 markers in the 9 stock
-rules). The top had no second draw.
+rules). A second draw of the top (``--only drc --seed 3 -j 3``, own output folder, from 01:53 to 03:24
+beside the release-bars run and CI) passed too: no judged marker on its 362 windows (195,592 markers in
+the 16 stock rules).
 
 Release bars on the same build
 ------------------------------

@@ -48,7 +48,7 @@ SRAM path, is an estimate, because the SRAM views are typical only.
 | Latency, south pins to the farthest partition's input register | at most 4 cycles | 4 registers |
 | Routing | no overflow, no router violation | 0 and 0 at both levels |
 | Static IR drop | 1% partition, 2% top (of 3% per rail) | partition 0.73% VDD, 0.69% VSS; top 1.50% VDD, 1.55% VSS at the bumps, each partition at 64.9 mW |
-| DRC and LVS | clean | LVS clean at both levels; DRC clean on the windows drawn (partition 76 of 380 in the run and 76 in a second draw, top 362 of 1,806) |
+| DRC and LVS | clean | LVS clean at both levels; DRC clean on the windows drawn (partition 76 of 380 and top 362 of 1,806, in the run and in a second draw each) |
 | Sign-off in every mode at SS, TT and FF | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, in the recording run (27 and 28 checks) and under the release bars (29 and 30 checks) |
 
 ## What is closed and what is open
@@ -107,8 +107,8 @@ Open:
   between the take of a slot-first beat and the clear reads back 0; a data-free slot-first beat waits
   behind its context's residual symbol in the pilot buffer until a port-B pass comes; after rst_n alone
   both buses must start again at a pass boundary with the same pilot symbol.
-- DRC is judged on sampled windows only (76 of the partition's 380 in each of two draws and 362 of the
-  top's 1,806 in one). The windows that no draw took are unchecked. LVS traces metal and vias to the
+- DRC is judged on sampled windows only (76 of the partition's 380 and 362 of the top's 1,806, in each
+  of two draws on the build above). The windows that no draw took are unchecked. LVS traces metal and vias to the
   cell pins, since the kit has no LVS deck.
 - Release 1.0's hand-off SPEF files, budget tables and flat timing come from the layout tool's own
   extraction, and its SDC files source the sign-off helper. The hand-off of the run above comes from
@@ -144,7 +144,9 @@ passed on commit dc75b39, the commit of release 1.0, and `bash .ci/run` with an 
 clone of commit 4d877d9, which records the release, passed all 25 steps in 24 minutes. The same run in a
 clean clone of commit 931a774, with the flow's new extraction and the resolved constraints, passed all 25
 steps in 37 minutes, beside two sign-off runs on the same machine; flat timing now takes about three
-minutes, most of it resolving its constraints.
+minutes, most of it resolving its constraints. In a clean clone of commit 0bf7065, with the repaired spine, the four new tests and the SLVT share
+of the final layouts, `bash .ci/run` with an empty HOME passed all 27 steps in 20 minutes, beside a DRC
+draw of the top.
 
 `make signoff` builds both levels to GDS, runs the sign-off command on each, one after the other, with
 the release bars (`SIGNOFF_ARGS`, default `--release`; a run with `SIGNOFF_ARGS=--record` writes
