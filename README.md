@@ -108,18 +108,19 @@ Open:
   behind its context's residual symbol in the pilot buffer until a port-B pass comes; after rst_n alone
   both buses must start again at a pass boundary with the same pilot symbol.
 - DRC is judged on sampled windows only (76 of the partition's 380 and 362 of the top's 1,806, in each
-  of two draws on the build above). The windows that no draw took are unchecked. LVS traces metal and vias to the
-  cell pins, since the kit has no LVS deck.
+  of two draws on the build above). The windows that no draw took are unchecked. LVS traces metal and
+  vias to the cell pins, since the kit has no LVS deck.
 - Release 1.0's hand-off SPEF files, budget tables and flat timing come from the layout tool's own
   extraction, and its SDC files source the sign-off helper. The hand-off of the run above comes from
   sign-off's extraction with resolved constraints.
 - aclk reaches the top's registers before clk at FF (17.4 ps on sign-off's extraction); the own clock
   check holds the two means within 15 ps at SS only. Timing at every corner includes the offset, and the
   integration notes give the chip's allowed offset at the pins.
-- Surviving mutants: three at the top and four at the partition, the same as in release 1.0. Each was
-  compared with the design at every port over 85 runs; those that differ at all do so only in a latency
-  that the specification leaves free, so no test can separate them without a tighter specification
-  (runs/mutants_coverage.rst).
+- Surviving mutants: three at the top and four at the partition, the same mutants as in release 1.0
+  (17, 90 and 103; 22, 98, 102 and 106). Each was compared with the design at every port over 85 runs
+  on release 1.0's RTL, and those that differ at all do so only in a latency that the specification
+  leaves free, so no test can separate them without a tighter specification (runs/mutants_coverage.rst).
+  The comparison was not repeated with the repaired spine.
 - Every power and IR figure, and every timing figure on an SRAM path, rests on typical-only SRAM views.
   One set of RC rules serves the slow and the fast corner, since the kit has one.
 - Sign-off's RTL comparison of the partition rests part of its compare points on random cycles rather
