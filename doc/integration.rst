@@ -21,7 +21,10 @@ byte the one of commit 2d00c8f. The flow has changed since: the table below
 and the sections on port budgets and test describe the views that ``make
 handoff`` now writes, whose SDC files are resolved and whose SPEF files come
 from the same extraction as sign-off's, while release 1.0's hand-off holds the
-constraints as the flow reads them and the flow's former extraction.
+constraints as the flow reads them and the flow's former extraction. The
+spine's RTL has changed as well (run record "Spine repairs and the final SLVT
+share"), so the top's netlist, layout and timing views of a current build
+differ from release 1.0's, while the block's outline, pins and ports do not.
 
 .. list-table::
    :header-rows: 1
